@@ -1,0 +1,59 @@
+// Flop queue
+module oit_axi_queue #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH_W = 2
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               push,
+  input  logic [WIDTH-1:0]   push_data,
+  input  logic               pop,
+  output logic [WIDTH-1:0]   head,
+  output logic               empty,
+  output logic               full
+);
+
+  localparam int DEPTH = 1 << DEPTH_W;
+
+  logic [WIDTH-1:0]   entries [DEPTH];
+  logic [DEPTH_W:0]   count;
+  logic [DEPTH_W-1:0] write_pointer;
+  logic [DEPTH_W-1:0] read_pointer;
+
+  // Pointers and fill level
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      if (push && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && !push) begin
+        count <= count - 1'b1;
+      end
+    end
+  end
+
+  // Storage, no reset
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entries[write_pointer] <= push_data;
+    end
+  end
+
+  assign head = entries[read_pointer];
+  assign empty = (count == '0);
+  assign full = count[DEPTH_W];
+
+  // Overflow and underflow
+  assert property (@(posedge clk) disable iff (!rst_n) !(push && full && !pop));
+  assert property (@(posedge clk) disable iff (!rst_n) !(pop && empty));
+
+endmodule
