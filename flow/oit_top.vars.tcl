@@ -1,0 +1,41 @@
+# Top settings
+
+# Design
+set macro_masters {fakeregfile_128x64}
+set block_masters {oit_bank}
+
+# Floorplan
+# The die is a 2:1 box of height 2a whose upper-right quarter (x > 2a, y > a) is left out for the
+# color compressor.
+set a 174.96
+set core_margin 1.08
+set bank_margin 3.6
+set bank_channel 10.944
+set bank_gap 2.16
+set macro_halo 2.0
+set queue_channel 15.68
+set queue_floor 21.6
+set die_outline [list 0 0 [expr {4 * $a}] 0 [expr {4 * $a}] $a [expr {2 * $a}] $a [expr {2 * $a}] [expr {2 * $a}] 0 [expr {2 * $a}]]
+set inside [expr {$a - $core_margin}]
+set core_outline [list $core_margin $core_margin [expr {3 * $a + $inside}] $core_margin [expr {3 * $a + $inside}] $inside \
+  [expr {$a + $inside}] $inside [expr {$a + $inside}] [expr {$a + $inside}] $core_margin [expr {$a + $inside}]]
+
+# Pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Power grid
+set m5_strap_pitch 5.4
+set m6_strap_pitch 5.4
+set m7_strap_pitch 10.8
+set m8_strap_pitch 21.6
+set m9_strap_pitch 21.6
+
+# Placement
+# Block and register prefix pairs whose registers are pulled to the block's pins
+set port_registers {u_bank0 u_port_stage0 u_bank1 u_port_stage1 u_bank2 u_corridor_stage2 u_bank3 u_corridor_stage3}
+set placement_density 0.70
