@@ -1,0 +1,528 @@
+Tondern-OIT specification
+=========================
+
+Tondern-OIT is the order-independent-transparency fragment append unit of one render backend cluster.
+It takes two quads (eight fragments) a cycle from the shader export, keeps a depth-sorted array of up to
+three fragments and a list head for every resident pixel, and writes every full array to L2 as a 32-byte
+node linked to the pixel's previous head. It is built on ASAP7 at 1.15 GHz (869 ps) as four hardened bank
+partitions under one top level.
+
+Formats, ports, registers and the outcome of every collision are given in the Tondern-OIT interface
+specification. This document covers function, structure, timing and the physical plan.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 56 20
+
+   * - Level
+     - Copies
+     - Units
+     - Synthesized cells (planned)
+   * - ``oit_bank``
+     - 4 (``u_bank0`` to ``u_bank3``)
+     - port registers, lane input buffers, tile directory, fill queue, fill engine, eviction engine,
+       index FIFO, four lanes, node arbiter
+     - 50,000
+   * - ``oit_top``
+     - 1
+     - input stage, crossbar with 16 lane FIFOs, port stages, allocation counter, write-out queue, two
+       write ports, ``oit_control`` (AXI4 master, AHB-Lite slave, registers, crossings, flush and restart
+       sequencing)
+     - 60,000
+
+The sizing parameter is ``LANES_PER_BANK`` in ``oit_pkg``. It is 4. Only 4 and 2 are legal, because the
+lane is chosen by pixel bits (x and y at 4, x alone at 2). It drops to 2 only if the first synthesis puts a
+level above 110,000 synthesized cells. At 2 each lane holds 32 pixels of each of two resident tiles. Every
+bank is instantiated without a parameter override.
+
+Data flow
+---------
+
+A fragment carries a 32-bit pixel address, an FP32 depth and RGBA8 color. A screen tile is 8x8 pixels.
+The tile hash picks the bank and the low bits of x and y pick the lane, so the four fragments of a quad go
+to four different lanes of one bank. At four lanes a lane holds 16 pixels of each of four resident tiles,
+which are its 64 entries.
+
+1. The input stage registers the 768-bit beat at the west pins, drops fragments whose coverage bit is 0,
+   and writes each fragment into the crossbar FIFO of its bank and lane. ``frag_ready`` is a registered
+   credit decision, so no ready path crosses the die.
+2. Each of the 16 lane FIFOs takes up to two fragments a cycle (quad 0 first) and launches one a cycle to
+   its bank's lane port under credits. An empty FIFO is bypassed.
+3. The bank's tile directory looks up the fragment's tile (see `Tile residency`_). A fragment of a landed
+   tile issues to its lane.
+4. The lane reads the entry's three fragment words and its head word, inserts the fragment by depth, and
+   writes the array back. Equal depths keep arrival order.
+5. A fragment that finds three stored ones spills them as a node. The node holds the three fragments, the
+   pixel address, the count and the old head as ``next``. The arriving fragment becomes the only entry and
+   the head becomes the node's index.
+6. Node indices come from the allocation counter in the top, one per bank per cycle.
+7. Each bank sends at most one node a cycle to its own queue bank of the write-out queue. Write port 0
+   drains queue banks 0 and 1, and write port 1 drains 2 and 3. A 512-bit beat carries one or two nodes,
+   each with its own address.
+
+Pipeline and latency
+--------------------
+
+The latency bound is 14 cycles from the edge that accepts a beat to the first cycle its node is valid on a
+write port, for a resident tile, no contention and every bank. The table is the budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Cycle
+     - Stage
+     - Banks
+   * - 0
+     - beat registered at the west pins
+     - all
+   * - 1
+     - bank and lane chosen, lane port launched (FIFO bypassed when empty)
+     - all
+   * - 2
+     - corridor register
+     - 2 and 3
+   * - 3
+     - bank input register
+     - all
+   * - 4
+     - tile lookup, count flops read and updated, spill decided, index reserved, array read issued
+     - all
+   * - 5
+     - array read data registered, entry compares for forwarding
+     - all
+   * - 6
+     - forward, compare, insert, new head
+     - all
+   * - 7
+     - array write-back, node assembled
+     - all
+   * - 8
+     - node buffer, node port launched
+     - all
+   * - 9
+     - corridor register
+     - 2 and 3
+   * - 10
+     - top node register, queue bank bypassed when empty
+     - all
+   * - 11
+     - pairing, write-port output register, valid
+     - all
+
+A single spill at bank 2 or 3 is therefore valid on its write port in cycle 11, which leaves 3 cycles of
+margin. Banks 0 and 1 skip the two corridor registers. A fully covered quad that spills in four lanes of
+one bank puts four nodes through one node port, so its last node leaves 3 cycles after the first. That is
+contention and is not held to the bound.
+
+The sort stage is the bank's critical loop. It selects its array from the youngest of the last three
+results whose entry matches, else from the registered read. The entry compares are made in cycle 5 and
+registered, so only the data select, two 32-bit depth compares and the insert sit between flops.
+
+Throughput
+----------
+
+Each lane appends one fragment a cycle, so the block can append 16 a cycle against the 8 offered. The node
+path carries at most four nodes a cycle, one per bank. A sustained workload with staggered depth
+complexity, where about a third of each sweep spills, needs about 8/3 nodes a cycle and must reach 7,600
+fragments per 1,000 cycles. When every pixel spills in step, eight nodes a cycle are wanted. Three sweeps
+then take 128 + 128 + 256 cycles, so about 6,000 fragments per 1,000 cycles is the bound for that lockstep
+case.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 54
+
+   * - Macro
+     - Per bank
+     - Top
+     - Use
+   * - ``fakeregfile_64x64``
+     - 16
+     - 0
+     - per lane: fragment words 0, 1, 2 and the head word, addressed by entry
+   * - ``fakeregfile_128x64``
+     - 2
+     - 20
+     - bank: fill queue, 128 entries of 128 bits. Top: write-out queue, four queue banks of five macros,
+       128 entries of 320 bits (node, address, spare)
+
+At four lanes the design holds 92 macros. Every macro is 1R1W behind the wrappers ``oit_regfile_64x64``
+and ``oit_regfile_128x64``. The read address is sampled at a rising edge and the data is valid 218 ps after
+it (240 ps with the 10% derate), held until the next read. A write lands at the edge that samples it.
+A read and a write of one address at the same edge return the old word, and the simulation models do the
+same. This rule sets the forwarding depth. An op issued in cycle *t* writes back at the edge that ends
+cycle *t+3*, so the ops issued in the three cycles after it read the old word and must take the array from
+forwarding.
+
+Tile residency
+--------------
+
+Each bank has four slots. A slot is in one of the states below, and a tile is held by at most one slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - State
+     - Meaning
+   * - free
+     - no tile. The slot's previous eviction write may still be outstanding.
+   * - claimed
+     - a missed tile owns the slot, and its fill read is not yet issued
+   * - filling
+     - the fill read is outstanding
+   * - landing
+     - the head tile has arrived and its 64 FILL ops are being issued to the lanes
+   * - resident
+     - every FILL op has issued, so fragments of the tile can issue
+   * - evicting
+     - EVICT ops are being issued and the heads collected
+
+Normal operation follows these rules.
+
+- A fragment of a resident tile with nothing of it in the fill queue issues to its lane.
+- A fragment of a claimed, filling or landing tile goes to the fill queue, one a cycle, in arrival order.
+- Once a tile is resident, its new fragments wait at the bank input, with their credits withheld, until
+  its queued fragments have replayed. Replay has priority over the lane inputs. Each pixel therefore
+  sees its fragments in arrival order, and a busy tile leaves the queue after one drain.
+- A miss takes a free slot if there is one. Otherwise it evicts a victim, which must be resident, have no
+  fragment queued or in a lane pipeline, and have no eviction write outstanding on its slot. While no
+  slot qualifies, the fragment waits at its lane input. One miss is handled at a time.
+- An eviction issues one EVICT op per entry. The partial arrays leave as nodes and the 64 heads are
+  written back as a 256-byte head tile in eight AXI beats. The slot is claimed for the new tile when
+  that write request is sent, so every FILL op of the new tile follows the EVICT op of its entry in the
+  same lane.
+- A claimed tile is read only when no write of that tile is outstanding on any slot. The slot itself may
+  still have the previous tile's write outstanding, because a read and a write may be outstanding on one
+  slot.
+- Fragments of a tile that is being evicted wait at their lane input, and miss once the eviction write
+  has been sent.
+
+The check against every slot matters. A tile evicted from slot 1 and refilled into slot 0 could otherwise
+be evicted again from slot 0, and the two writes, which have different AXI IDs, can complete out of order
+and leave the older heads in L2.
+
+Node indices and pool exhaustion
+--------------------------------
+
+The allocation counter grants one index a cycle to each bank that requests one, counting up from
+``NEXT_INDEX`` and never granting 0. Each bank keeps up to eight requested or held indices in its index
+FIFO and loads each lane's next-index register from it. A count flop per entry, updated at issue, tells
+at issue whether an op will spill. A spilling op issues only when its lane's next index is loaded and
+the lane's node FIFO has room counting the spills already in flight. The index is taken at issue and
+carried with the op, and the sort stage writes it into the result as the new head, so the forwarded array
+already carries it. Otherwise the lane input stalls, outside the loop.
+
+Once ``NEXT_INDEX`` passes ``POOL_LIMIT`` the counter grants nothing, spilling lanes stall, the stream
+stops and ``STATUS.EXHAUSTED`` is set. The frame is then lost. You recover it by a core reset.
+
+Indices left in the FIFOs and next-index registers at the end of a frame are holes in the node buffer.
+No list points to them.
+
+Flush and IDLE
+--------------
+
+You start a flush by writing ``CTRL.FLUSH``. The top lowers ``frag_ready`` and waits until the input stage
+and every crossbar FIFO are empty, every lane credit is home, and every bank's ``stat_busy`` is low as seen
+after the last credit came home. ``stat_busy`` comes back on the same path and with the same latency as the
+credits, and it covers the bank input buffers, the tile directory, the fill queue, the lane pipelines and
+every claimed, filling or landing slot. The top then pulses ``cfg_flush`` and every bank evicts its
+resident tiles one at a time. A slot whose previous write is unacknowledged is evicted after that
+acknowledge. ``CTRL.FLUSH`` reads 1 until ``STATUS.IDLE``, after which ``frag_ready`` follows
+``CTRL.ENABLE`` again.
+
+``STATUS.IDLE`` needs no resident tile in any bank, an empty input stage and crossbar, an empty write-out
+queue and node pipeline, both write-port output registers empty with their last beats accepted, and no AXI
+read or write outstanding, with every B response received.
+
+Frame restart
+-------------
+
+A restart clears the node pool for a new frame. It is acted on only when ``STATUS.IDLE`` is 1. The control
+sequence is:
+
+1. Assert ``alloc_hold`` so that the counter grants nothing.
+2. Wait at least 4 cycles, so that every grant in flight has landed in its bank (grant register, top port
+   stage, corridor, bank input register).
+3. Pulse ``cfg_idx_clear``. Each bank drops its index FIFO and every lane's next index, waits 16 cycles
+   and then requests ``INDEX_CREDITS`` indices afresh.
+4. Pulse ``alloc_restart`` between 7 and 21 cycles after ``cfg_idx_clear``. It sets ``NEXT_INDEX`` to 1
+   and clears the per-bank request counts.
+5. Release ``alloc_hold`` after the pulse.
+
+The window in step 4 comes from bank 3, the farthest. It sees the clear 3 cycles after the control drives
+it. A request it sent just before then reaches the counter by cycle 6, and it must be counted before the
+clear, or the bank would later receive one index more than it can hold. Its first new request leaves at
+cycle 19 and reaches the counter at cycle 22, which must be after the clear. The window must be rechecked
+whenever a register stage is added on these paths.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Signal
+     - Description
+   * - ``clk``
+     - core clock, 869 ps
+   * - ``rst_n``
+     - core reset, active low, asserted asynchronously and released through ``oit_reset_sync``
+   * - ``hclk``
+     - AHB-Lite fabric clock, 2.0 ns, asynchronous to ``clk``
+   * - ``hresetn``
+     - fabric reset, active low, released synchronously to ``hclk`` as AHB requires
+
+``rst_n`` resets the core domain together with the L2 side of the write ports and the AXI4 link, as AXI
+requires. The core reset synchronizer's output asserts asynchronously. It gates ``frag_ready``,
+``wr0_valid``, ``wr1_valid``, every AXI valid and both AXI readies low without needing a clock edge, so
+no port accepts a transfer while the logic behind it is in reset. Every other core flop resets
+synchronously from a registered copy of that output. Banks receive it on their ``rst_n`` port, with the
+corridor stage for banks 2 and 3.
+
+A core reset alone in mid-traffic drops all work in flight. The frame in L2 is lost. After the release,
+``CTRL.ENABLE`` is 0 and keeps the stream and the ports idle until you have written the base addresses and
+set it. AHB accesses to core registers complete with an ERROR response while the core is in reset.
+
+A fabric reset alone leaves the core running on its configuration. The AHB front end resets directly from
+``hresetn`` and answers OKAY with ``hreadyout`` high while it is low. After the release it captures the
+first address phase and inserts wait states until the rest of the fabric logic has left its own reset
+synchronizer, so the first access is not lost. A fabric reset can only withdraw a crossing's request, and
+the crossing's held data has no reset, so no core register is half written.
+
+Scan and clock gating
+---------------------
+
+Every flop except those of ``oit_sync`` and ``oit_reset_sync`` is a scan flop. ASAP7 scan flops have no
+asynchronous reset, which is why all other logic resets synchronously. A bank has four chains. The top has
+17. Top chain *j* (0 to 15) runs through chain *j* mod 4 of bank *j*/4 together with top core flops, and
+chain 16 holds the ``hclk`` flops. Chains never cross a clock domain and never end on a synchronizer's
+first stage. In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` high. ``test_mode`` bypasses
+the reset synchronizers during scan. Clock gates are ``oit_clock_gate`` instances, which wrap the kit's
+integrated clock gate with ``scan_en`` as the test enable.
+
+Floorplan
+---------
+
+Every figure in this section is an estimate from the planned cell counts and the macro sizes in the kit's
+LEF files. It must be recomputed from the first synthesis.
+
+Bank outline
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Area
+   * - 16 ``fakeregfile_64x64`` (8.36 x 28.0 um)
+     - 3,745 um\ :sup:`2`
+   * - 2 ``fakeregfile_128x64`` (8.36 x 33.6 um)
+     - 562 um\ :sup:`2`
+   * - 50,000 cells at about 0.16 um\ :sup:`2`
+     - 8,000 um\ :sup:`2`
+   * - total at 62% utilization
+     - 19,850 um\ :sup:`2`
+
+A 166 by 121 um outline (20,086 um\ :sup:`2`) holds this. Each lane's four macros form a cluster on the
+side away from the pins, two facing two across a shared pin channel, so four clusters take about
+4 x (33.4 + 6) = 158 um of the 166 um width. The lane's logic lies between its cluster and the port edge,
+and the fill-queue pair sits beside the tile directory in the middle. Macros are placed R0 or MY only,
+because their pins are on M4 on one vertical edge.
+
+Die and regions
+~~~~~~~~~~~~~~~
+
+The die is an L drawn in a 2:1 box from (0,0) to (4a,2a), with the notch for the color compressor at
+x > 2a and y > a. The notch holds no row, cell, wire, via or strap, and its two edges carry no pins. If
+the tools do not take a rectilinear die, the top is drawn on the box with the notch fully blocked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Region
+     - Place
+     - Contents
+   * - hub
+     - x 0 to 2a, y 0 to a
+     - input stage, crossbar FIFOs, counter, write-out queue, write ports, AXI4 master, reset synchronizers
+   * - ``u_bank0``, ``u_bank1``
+     - above the hub, side by side, R0
+     - pins on the south edge, facing the hub
+   * - ``u_bank2``, ``u_bank3``
+     - lower arm under the notch, MX
+     - pins face north into the corridor
+   * - corridor
+     - x 2a to 4a, y a-k to a
+     - port stages of banks 2 and 3 with their repeaters
+   * - north strip
+     - above ``u_bank0`` and ``u_bank1``
+     - AHB-Lite slave, registers, fabric side of the crossings
+
+The top routes on M1 to M7, and M7 is vertical, so top nets cross a bank only vertically. Every horizontal
+top net runs in the hub or the corridor. The corridor height k follows from the nets at its west end,
+which carry the ports of both bank 2 and bank 3. A bank has 1,281 ports. Leaving out the clock and the
+263 nets that both banks can share (fill data, slot and error, the two configuration pulses, ``scan_en``
+and ``test_mode``), the corridor carries about 2 x 1,280 - 263 = 2,297 nets. M2, M4 and M6 give
+27.8 + 20.8 + 15.6 = 64.2 horizontal tracks per um, so at 60% use k = 2,297 / 38.5, or about 60 um.
+
+The width of the lower arm is set by two banks and a 12 um channel, 2 x 166 + 12 = 344 um. Its height
+must hold a bank and the corridor, 121 + 60 = 181 um. That gives a = 182 um, a box of 728 by 364 um and
+an L of about 198,700 um\ :sup:`2`. The hub is then 364 by 182 um against about 15,200 um\ :sup:`2` of
+top cells and macros, so it is sized by the banks and keeps room for the crossbar's wiring. The upper
+arm leaves a north strip of 182 - 121 = 61 um. Note that an earlier estimate of 1,700 corridor nets,
+made before the head-tile data ports were added, gave k = 45 um and a = 172 um.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 14 14 22
+
+   * - Edge
+     - Ports
+     - Pins
+     - Length
+     - Layers and track use
+   * - west, y 0 to a
+     - ``frag_*``
+     - 770
+     - 182 um
+     - M4 and M6, 12%
+   * - south, x 0 to 2a
+     - ``wr0_*``, ``m_axi_*``, ``wr1_*``, then ``clk`` and ``rst_n`` near x = a
+     - 1,890
+     - 364 um
+     - M5 and M7, 14%
+   * - north, x 0 to 2a
+     - ``ahb_*``, ``hclk``, ``hresetn``, scan ports
+     - 120
+     - 364 um
+     - M5 and M7, 1%
+   * - east and notch
+     - none
+     - 0
+     -
+     -
+   * - bank, south edge
+     - every bank port
+     - 1,281
+     - 166 um
+     - M3 and M5, 16%
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every bank port is registered inside the bank and again on the top side, in the top port stage or the
+corridor register next to the bank's pins. The period less 25 ps uncertainty leaves 844 ps for each
+crossing, which holds a clock-to-output, a pin buffer, a short wire and a setup. It is split evenly. The
+bank's constraints set input and output delays of 0.43 ns on every interface port, counted from the mean
+clock arrival at the registers, and the top meets the same 0.43 ns on its side. Registers on port paths
+must arrive within 30 ps of the mean at every corner. The flat timing script checks that both halves add
+up.
+
+Power
+-----
+
+The static drop limit is 3% per rail, shared as 1.0% inside a bank and 2.0% in the top, because the two
+drops add and the top's grid carries the banks' current as well as its own. The analysis takes 2.0 mW for
+each ``fakeregfile_64x64`` and 3.0 mW for each ``fakeregfile_128x64``. A bank draws about 60 mW, of which
+38 mW are macros, and the whole block about 325 mW (estimates). The top's M8 and M9 carry power and feed
+its M7, which connects to the banks' M6 pins. A bank's own M5 and M6 straps must be close enough to feed
+the macro pins on M4 and the M2 rails.
+
+Late kit update
+---------------
+
+After the first sign-off a script applies the foundry release to a copy of the kit. It bans every xp33
+cell and every AOI or OAI cell of six or more inputs, and raises wire capacitance by 12% on M1 to M3 and by
+8% on M4 to M7. The ECO works on each level's signed-off database and keeps the floorplan, macro placement
+and partition ports. The corridor nets and the write-out buses take most of the added capacitance, so
+those paths keep at least 5% of the period as slack at the first sign-off.
+
+Protocol model check
+--------------------
+
+The tile residency and list linking protocol and the lane pipeline were model-checked in Murphi before
+their RTL settled. You run both models with ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 13 13 14
+
+   * - Model
+     - Size
+     - States
+     - Rules fired
+     - Time
+   * - ``oit_tiles``
+     - 2 slots, 3 tiles, 2 lanes, 4 fragments, pool of 3, fill queue of 2
+     - 641,806
+     - 2,610,427
+     - 32 s
+   * - ``oit_lane``
+     - 2 entries, 2 depths, indices 1 and 2, node FIFO of 2
+     - 5,703,368
+     - 106,506,510
+     - 180 s
+
+Both ran without error on 4 threads. The tiles model checks that a tile is held by at most one slot, that
+every fragment is appended in arrival order into a slot of its own tile, that no index is used twice,
+that no message arrives in a state that does not expect it, that every list in L2 is complete after a
+flush with no orphan node, and that every frame can end. The lane model checks every written array, count,
+head and node against a sequential reference, and the node FIFO bound.
+
+Three rules in `Tile residency`_ came from these models. The victim rule excludes a slot with an
+unacknowledged write, the refill check looks at the writes of every slot, and a tile counts as landed only
+once all its FILL ops have issued. ``make model-hazards`` switches
+off each of twelve design rules in turn and shows that the models then fail.
+
+The models leave out the following, which the testbench covers.
+
+- The tiles model gives each lane one op in flight, does no sorting, and holds arrays of two fragments.
+  It sends each AXI burst as one message with no error response and no beat interleaving, writes nodes
+  straight to L2, takes indices from the counter at issue, and models neither frame restart nor a reset
+  other than the recovery after exhaustion.
+- The lane model uses one-bit depths and a single color, so it does not check that equal depths keep
+  arrival order. Index loads and node pops are free inputs, and a refused op may be offered again.
+- Neither model checks throughput.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Figure
+     - Measured by
+   * - 1.15 GHz at SS with 5% OCV, hold at SS and FF
+     - slack
+     - sign-off at each level, flat timing script
+   * - SLVT at most 25% of cells
+     - share of instances
+     - own script at each level
+   * - static drop within 3% per rail
+     - 1.0% bank, 2.0% top
+     - sign-off
+   * - at most 14 cycles from fragment to node
+     - ``bench_node_latency_cycles``
+     - testbench, latency run
+   * - sustained throughput
+     - ``bench_fragments_per_kcycle`` of at least 7,600
+     - testbench, workload run
+   * - no banned cell after the ECO, every target on the new capacitance
+     - count
+     - own script, ECO sign-off
