@@ -12,7 +12,9 @@ SYNTHESIZE = mkdir -p $(2) && set -o pipefail && \
 PLACE_ROUTE = laypnr -exit -no_splash -threads 4
 
 # Simulation
+# Call as $(call SIM_RUN,sources,top,seed).
 SIMULATE = poppy sim
+SIM_RUN = $(SIMULATE) $(1) --top $(2) --seed $(3)
 
 # Equivalence
 PROVE_EQUIVALENT = eqcheck --config
