@@ -425,12 +425,14 @@ Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every bank port is registered inside the bank and again on the top side, in the top port stage or the
-corridor register next to the bank's pins. The period less 25 ps uncertainty leaves 844 ps for each
-crossing, which holds a clock-to-output, a pin buffer, a short wire and a setup. It is split evenly. The
-bank's constraints set input and output delays of 0.43 ns on every interface port, counted from the mean
-clock arrival at the registers, and the top meets the same 0.43 ns on its side. Registers on port paths
-must arrive within 30 ps of the mean at every corner. The flat timing script checks that both halves add
-up.
+corridor register next to the bank's pins. Each port path therefore joins one top register and one bank
+register. The top's share of an input, at the slow corner with the 5% late derate, is the clock-to-output of
+a top scan flop (140 ps), about 200 um of repeated wire to the bank pin (110 ps) and the skew allowed between
+port registers (30 ps). That is 280 ps, rounded up to an input delay of 300 ps, so the bank keeps
+869 - 300 - 25 = 544 ps from the pin to its input register. An output leaves room for the same wire, the top
+register's setup (50 ps) and the skew, which is 190 ps, rounded up to an output delay of 250 ps. Both delays
+count from the mean clock arrival at the registers, and registers on port paths must arrive within 30 ps of
+the mean at every corner. The flat timing script checks that both halves add up.
 
 Power
 -----

@@ -1,0 +1,48 @@
+# Tondern-OIT build
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+include flow/synth.mk
+include flow/place.mk
+-include tb/bench.mk
+-include model/model.mk
+-include $(sort $(wildcard tests/unit/*.mk))
+
+help:
+	@echo "make ci         checks that CI runs on every landing"
+	@echo "make bench      testbench runs on the RTL"
+	@echo "make unit       unit testbenches"
+	@echo "make synth      synthesis of both levels"
+	@echo "make place      floorplan and placement of both levels"
+	@echo "make early      sign-off of constraints on the placed levels"
+	@echo "make model      protocol models (outside CI)"
+
+UNIT_TESTS = lane-test bank-test topdp-test control-test
+
+unit: $(UNIT_TESTS)
+
+synth: synth-bank synth-top
+
+place: place-bank place-top
+
+# Check constraints and taps on the placed levels
+early: build/oit_bank/3_place.def build/oit_top/3_place.def
+	signoff run signoff/oit_bank.toml --early build/oit_bank/3_place.def --out build/signoff/early_bank
+	signoff run signoff/oit_top.toml --early build/oit_top/3_place.def --out build/signoff/early_top
+
+# Check the lock, the design description and the testbench
+signoff-front:
+	signoff run signoff/oit_bank.toml --only lock,design,bench --out build/signoff/front_bank
+	signoff run signoff/oit_top.toml --only lock,design,bench --out build/signoff/front_top
+
+ci: signoff-front unit place check-floorplan early
+
+clean:
+	rm -rf build/*
+
+.PHONY: help unit synth place early signoff-front ci clean

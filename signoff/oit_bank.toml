@@ -1,0 +1,52 @@
+# Bank partition sign-off
+include = "signoff/oit_bank.limits.toml"
+design = "designs/oit_bank.json"
+
+[files]
+synth = "build/oit_bank/synth.v"
+def = "build/oit_bank/final.def"
+gds = "build/oit_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/oit_bank.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/oit_bank.sdc"]
+vars = { MODE = "shift" }
+
+# Register files: the kit's own models have other ports
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+# Port budgets: the top launches from a flop about 300 ps before the bank pin and
+# captures 250 ps after it (derivation in constraints/oit_bank.sdc)
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
