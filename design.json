@@ -65,11 +65,11 @@
     "top": "oit_tb",
     "files": [
       "tb/oit_tb_pkg.sv",
-      "tb/oit_ahb_master.sv",
-      "tb/oit_axi_slave.sv",
+      "tb/oit_ref_model.sv",
       "tb/oit_frag_source.sv",
       "tb/oit_l2_sink.sv",
-      "tb/oit_ref_model.sv",
+      "tb/oit_axi_slave.sv",
+      "tb/oit_ahb_master.sv",
       "tb/oit_tb.sv"
     ],
     "inc": [],
@@ -88,7 +88,8 @@
       "+test=fabric_reset",
       "+test=restart",
       "+test=random"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/oit_ref_model.sv",

@@ -53,11 +53,11 @@
       "rtl/oit_write_port.sv",
       "rtl/oit_writeout_queue.sv",
       "tb/oit_tb_pkg.sv",
-      "tb/oit_ahb_master.sv",
-      "tb/oit_axi_slave.sv",
+      "tb/oit_ref_model.sv",
       "tb/oit_frag_source.sv",
       "tb/oit_l2_sink.sv",
-      "tb/oit_ref_model.sv",
+      "tb/oit_axi_slave.sv",
+      "tb/oit_ahb_master.sv",
       "tb/oit_tb.sv"
     ],
     "inc": [],
@@ -66,7 +66,8 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/oit_ref_model.sv",
