@@ -53,7 +53,7 @@ module oit_axi_queue #(
   assign full = count[DEPTH_W];
 
   // Overflow and underflow
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && full && !pop));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && empty));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && full && !pop));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && empty));
 
 endmodule
