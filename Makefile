@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/synth.mk
 include flow/place.mk
 -include tb/bench.mk
+include scripts/checks.mk
 -include model/model.mk
 -include $(sort $(wildcard tests/unit/*.mk))
 

@@ -81,6 +81,9 @@ if {[llength $buffers]} {
   remove_buffers {*}$buffers
 }
 
+# Stitch the scan chains by location
+source [file dirname [info script]]/scan_stitch.tcl
+
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
