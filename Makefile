@@ -41,7 +41,7 @@ signoff-front:
 	signoff run signoff/oit_bank.toml --only lock,design,bench --out build/signoff/front_bank
 	signoff run signoff/oit_top.toml --only lock,design,bench --out build/signoff/front_top
 
-ci: signoff-front unit place check-floorplan early
+ci: signoff-front unit place check-floorplan checks early
 
 clean:
 	rm -rf build/*
