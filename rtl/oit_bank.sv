@@ -56,6 +56,36 @@ module oit_bank
   // Scan chains are stitched after placement
   assign scan_out = '0;
 
+  // Reset tree
+  // The port register feeds one registered copy per unit and per lane, so
+  // the units leave reset two cycles after the port. The lane input buffers
+  // reset from the port itself and keep a fragment sent in the first cycle
+  // after reset. The valid outputs are held low from the port register, so
+  // the bank goes quiet in the first cycle of a reset.
+  logic         bank_rst_n;
+  logic         control_rst_n;
+  logic         directory_rst_n;
+  logic         queue_rst_n;
+  logic         fill_rst_n;
+  logic         evict_rst_n;
+  logic         index_rst_n;
+  logic         node_rst_n;
+  logic [L-1:0] lane_rst_n;
+
+  always_ff @(posedge clk) begin
+    bank_rst_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    control_rst_n <= bank_rst_n;
+    directory_rst_n <= bank_rst_n;
+    queue_rst_n <= bank_rst_n;
+    fill_rst_n <= bank_rst_n;
+    evict_rst_n <= bank_rst_n;
+    index_rst_n <= bank_rst_n;
+    node_rst_n <= bank_rst_n;
+  end
+
   // Register control inputs
   logic       flush;
   logic       idx_clear;
@@ -63,7 +93,7 @@ module oit_bank
   logic [1:0] wack_slot;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!control_rst_n) begin
       flush <= 1'b0;
       idx_clear <= 1'b0;
       wack_valid <= 1'b0;
@@ -132,6 +162,7 @@ module oit_bank
   logic                    miss_busy;
   logic                    fill_outstanding;
   logic                    directory_resident;
+  logic                    unit_tile_req_valid;
 
   logic                    queue_full;
   logic                    queue_valid;
@@ -142,7 +173,7 @@ module oit_bank
 
   oit_bank_directory u_directory (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (directory_rst_n),
     .cand_valid       (cand_valid),
     .cand_tile        (cand_tile),
     .cand_hit         (cand_hit),
@@ -169,7 +200,7 @@ module oit_bank
     .wack_valid       (wack_valid),
     .wack_slot        (wack_slot),
     .flush            (flush),
-    .tile_req_valid   (tile_req_valid),
+    .tile_req_valid   (unit_tile_req_valid),
     .tile_req_write   (tile_req_write),
     .tile_req_slot    (tile_req_slot),
     .tile_req_tile    (tile_req_tile),
@@ -190,7 +221,7 @@ module oit_bank
     .N (L)
   ) u_enqueue_arbiter (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (queue_rst_n),
     .request     (enqueue_request),
     .advance     (enqueue_fire),
     .grant       (enqueue_grant),
@@ -199,7 +230,7 @@ module oit_bank
 
   oit_bank_fill_queue u_fill_queue (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (queue_rst_n),
     .enqueue_valid (enqueue_fire),
     .enqueue_frag  (cand_frag[enqueue_lane]),
     .enqueue_lane  (enqueue_lane),
@@ -220,15 +251,16 @@ module oit_bank
   logic [L-1:0][INDEX_W-1:0]   fill_head;
   logic [L-1:0]                fill_accept;
   logic                        fill_busy;
+  logic                        unit_tile_rcredit;
 
   oit_bank_fill_engine u_fill_engine (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (fill_rst_n),
     .rdata_valid (tile_rdata_valid),
     .rdata_slot  (tile_rdata_slot),
     .rdata       (tile_rdata),
     .rdata_err   (tile_rdata_err),
-    .rcredit     (tile_rcredit),
+    .rcredit     (unit_tile_rcredit),
     .op_valid    (fill_valid),
     .op_entry    (fill_entry),
     .op_head     (fill_head),
@@ -248,10 +280,11 @@ module oit_bank
   logic [L-1:0][ENTRY_W-1:0]   head_entry;
   logic [L-1:0][INDEX_W-1:0]   head_index;
   logic                        evict_busy;
+  logic                        unit_tile_wdata_valid;
 
   oit_bank_evict_engine u_evict_engine (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (evict_rst_n),
     .start       (evict_start),
     .start_slot  (evict_slot),
     .start_tile  (evict_tile),
@@ -263,7 +296,7 @@ module oit_bank
     .head_valid  (head_valid),
     .head_entry  (head_entry),
     .head_index  (head_index),
-    .wdata_valid (tile_wdata_valid),
+    .wdata_valid (unit_tile_wdata_valid),
     .wdata       (tile_wdata),
     .wcredit     (tile_wcredit),
     .done        (evict_done),
@@ -274,79 +307,94 @@ module oit_bank
   // Lane operations
   // FILL and EVICT ops come first, then replays from the fill queue, then
   // the lane input. A slot never has ops from two sources at once, so the
-  // order only matters for progress.
+  // order only matters for progress. Each lane sees every candidate's entry
+  // and looks up their counts while the pick is made.
 
-  logic [L-1:0]               op_valid;
-  logic [L-1:0][1:0]          op_kind;
-  logic [L-1:0][ENTRY_W-1:0]  op_entry;
-  logic [L-1:0][FRAG_W-1:0]   op_frag;
-  logic [L-1:0]               op_accept;
-  logic [L-1:0]               replay_request;
-  logic [L-1:0]               replay_accept;
-  logic [L-1:0]               input_accept;
-  logic [L-1:0]               idx_want;
-  logic [L-1:0]               idx_load;
-  logic [INDEX_W-1:0]         lane_index;
-  logic [L-1:0]               node_ready;
-  logic [L-1:0][NODE_W-1:0]   lane_node_data;
-  logic [L-1:0][INDEX_W-1:0]  lane_node_index;
-  logic [L-1:0]               node_pop;
-  logic [L-1:0]               lane_busy;
-  logic                       lane_rst_n;
+  localparam int SOURCE_FILL = 0;
+  localparam int SOURCE_EVICT = 1;
+  localparam int SOURCE_REPLAY = 2;
+  localparam int SOURCE_INPUT = 3;
+
+  logic [L-1:0]                         op_valid;
+  logic [L-1:0][3:0]                    op_pick;
+  logic [L-1:0][3:0][1:0]               op_kinds;
+  logic [L-1:0][3:0][ENTRY_W-1:0]       op_entries;
+  logic [L-1:0][FRAG_W-1:0]             op_frag;
+  logic [L-1:0]                         op_accept;
+  logic [L-1:0]                         replay_request;
+  logic [L-1:0]                         replay_accept;
+  logic [L-1:0]                         input_accept;
+  logic [L-1:0]                         idx_want;
+  logic [L-1:0]                         idx_load;
+  logic [INDEX_W-1:0]                   lane_index;
+  logic [L-1:0]                         node_ready;
+  logic [L-1:0][NODE_W-1:0]             lane_node_data;
+  logic [L-1:0][INDEX_W-1:0]            lane_node_index;
+  logic [L-1:0]                         node_pop;
+  logic [L-1:0]                         lane_busy;
 
   // Clear the next-index registers with a lane reset. A restart only comes
   // with the bank idle, when every count is 0 and every node FIFO is empty.
   // The reset is registered to keep the port off the issue cycle, and the
   // index FIFO is already empty when it takes effect.
   always_ff @(posedge clk) begin
-    lane_rst_n <= rst_n && !idx_clear;
+    lane_rst_n <= {L{bank_rst_n && !idx_clear}};
   end
 
   for (genvar lane = 0; lane < L; lane++) begin : g_lane
     logic use_fill;
     logic use_evict;
     logic use_replay;
+    logic use_input;
 
     assign replay_request[lane] = queue_valid && queue_lane == lane && slot_landed[queue_slot];
-    assign use_fill = fill_valid[lane];
-    assign use_evict = !use_fill && evict_valid[lane];
-    assign use_replay = !use_fill && !evict_valid[lane] && replay_request[lane];
 
-    assign op_valid[lane] = fill_valid[lane] || evict_valid[lane] || replay_request[lane] || cand_append[lane];
+    // Pick one source
+    assign use_fill = fill_valid[lane];
+    assign use_evict = !fill_valid[lane] && evict_valid[lane];
+    assign use_replay = !fill_valid[lane] && !evict_valid[lane] && replay_request[lane];
+    assign use_input = !fill_valid[lane] && !evict_valid[lane] && !replay_request[lane] && cand_append[lane];
+
+    assign op_pick[lane][SOURCE_FILL] = use_fill;
+    assign op_pick[lane][SOURCE_EVICT] = use_evict;
+    assign op_pick[lane][SOURCE_REPLAY] = use_replay;
+    assign op_pick[lane][SOURCE_INPUT] = use_input;
+    assign op_valid[lane] = op_pick[lane] != '0;
+
+    // Offer every source's entry
+    assign op_kinds[lane][SOURCE_FILL] = OP_FILL;
+    assign op_kinds[lane][SOURCE_EVICT] = OP_EVICT;
+    assign op_kinds[lane][SOURCE_REPLAY] = OP_APPEND;
+    assign op_kinds[lane][SOURCE_INPUT] = OP_APPEND;
+    assign op_entries[lane][SOURCE_FILL] = fill_entry[lane];
+    assign op_entries[lane][SOURCE_EVICT] = evict_entry[lane];
+    assign op_entries[lane][SOURCE_REPLAY] = {queue_slot, frag_pixel(queue_frag)};
+    assign op_entries[lane][SOURCE_INPUT] = {cand_slot[lane], frag_pixel(cand_frag[lane])};
 
     always_comb begin
-      if (use_fill) begin
-        op_kind[lane] = OP_FILL;
-        op_entry[lane] = fill_entry[lane];
+      if (use_fill)
         op_frag[lane] = {{(FRAG_W - INDEX_W){1'b0}}, fill_head[lane]};
-      end else if (use_evict) begin
-        op_kind[lane] = OP_EVICT;
-        op_entry[lane] = evict_entry[lane];
+      else if (use_evict)
         op_frag[lane] = evict_frag[lane];
-      end else if (use_replay) begin
-        op_kind[lane] = OP_APPEND;
-        op_entry[lane] = {queue_slot, frag_pixel(queue_frag)};
+      else if (use_replay)
         op_frag[lane] = queue_frag;
-      end else begin
-        op_kind[lane] = OP_APPEND;
-        op_entry[lane] = {cand_slot[lane], frag_pixel(cand_frag[lane])};
+      else
         op_frag[lane] = cand_frag[lane];
-      end
     end
 
     assign fill_accept[lane] = use_fill && op_accept[lane];
     assign evict_accept[lane] = use_evict && op_accept[lane];
     assign replay_accept[lane] = use_replay && op_accept[lane];
-    assign input_accept[lane] = !use_fill && !evict_valid[lane] && !replay_request[lane] && op_accept[lane];
+    assign input_accept[lane] = use_input && op_accept[lane];
     assign cand_take[lane] = input_accept[lane] || enqueue_grant[lane];
 
     oit_lane u_lane (
       .clk         (clk),
-      .rst_n       (lane_rst_n),
+      .rst_n       (lane_rst_n[lane]),
       .scan_en     (scan_en),
-      .op_valid    (op_valid[lane]),
-      .op_kind     (op_kind[lane]),
-      .op_entry    (op_entry[lane]),
+      .op_pick     (op_pick[lane]),
+      .op_kinds    (op_kinds[lane]),
+      .op_entries  (op_entries[lane]),
       .op_frag     (op_frag[lane]),
       .op_accept   (op_accept[lane]),
       .idx_want    (idx_want[lane]),
@@ -367,12 +415,14 @@ module oit_bank
 
   // Node indices
 
+  logic unit_idx_req;
+
   oit_bank_index_fifo u_index_fifo (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (index_rst_n),
     .idx_valid  (idx_valid),
     .idx_data   (idx_data),
-    .idx_req    (idx_req),
+    .idx_req    (unit_idx_req),
     .clear      (idx_clear),
     .lane_want  (idx_want),
     .lane_load  (idx_load),
@@ -382,15 +432,16 @@ module oit_bank
   // Node port
 
   logic node_busy;
+  logic unit_node_valid;
 
   oit_bank_node_arbiter u_node_arbiter (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (node_rst_n),
     .lane_valid  (node_ready),
     .lane_data   (lane_node_data),
     .lane_index  (lane_node_index),
     .lane_pop    (node_pop),
-    .node_valid  (node_valid),
+    .node_valid  (unit_node_valid),
     .node_data   (node_data),
     .node_index  (node_index),
     .node_credit (node_credit),
@@ -398,17 +449,30 @@ module oit_bank
   );
 
   // Status
+  logic status_busy;
+  logic status_resident;
+  logic status_idx_wait;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stat_busy <= 1'b0;
-      stat_resident <= 1'b0;
-      stat_idx_wait <= 1'b0;
+    if (!control_rst_n) begin
+      status_busy <= 1'b0;
+      status_resident <= 1'b0;
+      status_idx_wait <= 1'b0;
     end else begin
-      stat_busy <= input_busy != '0 || miss_busy || queue_busy || lane_busy != '0 || fill_outstanding || fill_busy;
-      stat_resident <= directory_resident || evict_busy || lane_busy != '0 || node_busy;
-      stat_idx_wait <= (op_valid & ~op_accept & idx_want) != '0;
+      status_busy <= input_busy != '0 || miss_busy || queue_busy || lane_busy != '0 || fill_outstanding || fill_busy;
+      status_resident <= directory_resident || evict_busy || lane_busy != '0 || node_busy;
+      status_idx_wait <= (op_valid & ~op_accept & idx_want) != '0;
     end
   end
+
+  // Hold the valid outputs low from the first cycle of a reset
+  assign idx_req = unit_idx_req && bank_rst_n;
+  assign node_valid = unit_node_valid && bank_rst_n;
+  assign tile_req_valid = unit_tile_req_valid && bank_rst_n;
+  assign tile_wdata_valid = unit_tile_wdata_valid && bank_rst_n;
+  assign tile_rcredit = unit_tile_rcredit && bank_rst_n;
+  assign stat_busy = status_busy && bank_rst_n;
+  assign stat_resident = status_resident && bank_rst_n;
+  assign stat_idx_wait = status_idx_wait && bank_rst_n;
 
 endmodule

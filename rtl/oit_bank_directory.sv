@@ -223,18 +223,33 @@ module oit_bank_directory
     end
 
     // Count fragments of the slot in the fill queue
-    // The zero flag is kept in a flop to shorten the issue cycle.
-    logic [QUEUE_COUNT_W-1:0] queued_next;
+    // Enqueue and replay are decided late in the issue cycle, so they only
+    // select among sums and flags worked out from the old count. The zero
+    // flag is kept in a flop for the next issue cycle.
+    logic                     enqueue_here;
+    logic                     replay_here;
+    logic [QUEUE_COUNT_W-1:0] queued_up;
+    logic [QUEUE_COUNT_W-1:0] queued_down;
+    logic                     queued_zero;
+    logic                     queued_one;
 
-    assign queued_next = queued[slot] + QUEUE_COUNT_W'(enqueue_fire && enqueue_slot == slot) - QUEUE_COUNT_W'(replay_fire && replay_slot == slot);
+    assign enqueue_here = enqueue_fire && enqueue_slot == slot;
+    assign replay_here = replay_fire && replay_slot == slot;
+    assign queued_up = queued[slot] + 1'b1;
+    assign queued_down = queued[slot] - 1'b1;
+    assign queued_zero = queued[slot] == '0;
+    assign queued_one = queued[slot] == QUEUE_COUNT_W'(1);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         queued[slot] <= '0;
         queue_clear[slot] <= 1'b1;
       end else begin
-        queued[slot] <= queued_next;
-        queue_clear[slot] <= queued_next == '0;
+        if (enqueue_here && !replay_here)
+          queued[slot] <= queued_up;
+        else if (replay_here && !enqueue_here)
+          queued[slot] <= queued_down;
+        queue_clear[slot] <= !enqueue_here && (queued_zero || (queued_one && replay_here));
       end
     end
 

@@ -121,12 +121,35 @@ module oit_bank_fill_engine
       work_valid <= 1'b0;
   end
 
+  // Select the oldest buffered beat
+  // The buffer holds three beats, so the select names each of them and never
+  // reads past the end.
+  logic [255:0] oldest_data;
+  logic [1:0]   oldest_slot;
+  logic [2:0]   oldest_row;
+  logic         oldest_err;
+
+  always_comb begin
+    oldest_data = beat_data[0];
+    oldest_slot = beat_slot[0];
+    oldest_row = beat_row[0];
+    oldest_err = beat_err[0];
+    for (int position = 1; position < DEPTH; position++) begin
+      if (beat_read == PTR_W'(position)) begin
+        oldest_data = beat_data[position];
+        oldest_slot = beat_slot[position];
+        oldest_row = beat_row[position];
+        oldest_err = beat_err[position];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (beat_pop) begin
-      work_data <= beat_data[beat_read];
-      work_slot <= beat_slot[beat_read];
-      work_row <= beat_row[beat_read];
-      work_err <= beat_err[beat_read];
+      work_data <= oldest_data;
+      work_slot <= oldest_slot;
+      work_row <= oldest_row;
+      work_err <= oldest_err;
     end
   end
 

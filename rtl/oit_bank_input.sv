@@ -62,6 +62,19 @@ module oit_bank_input
   assign cand_frag = head_frag;
   assign cand_hit = head_hit;
 
+  // Select the oldest queued fragment
+  // The queue holds seven entries, so the select names each of them and
+  // never reads past the end.
+  logic [FRAG_W-1:0] queue_head;
+
+  always_comb begin
+    queue_head = queue_frag[0];
+    for (int position = 1; position < DEPTH; position++) begin
+      if (queue_read == PTR_W'(position))
+        queue_head = queue_frag[position];
+    end
+  end
+
   // Compare tiles on the way into the head register
   // The issue cycle then starts from registered hits. A claim at this edge
   // is taken into account, and held hits follow it.
@@ -71,7 +84,7 @@ module oit_bank_input
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_hit
     assign port_hit[slot] = frag_tile(port_frag) == tags_next[slot];
-    assign queue_hit[slot] = frag_tile(queue_frag[queue_read]) == tags_next[slot];
+    assign queue_hit[slot] = frag_tile(queue_head) == tags_next[slot];
     assign head_hit_kept[slot] = claim_mask[slot] ? frag_tile(head_frag) == claim_tile : head_hit[slot];
   end
 
@@ -85,7 +98,7 @@ module oit_bank_input
 
   always_ff @(posedge clk) begin
     if (head_free && !queue_empty) begin
-      head_frag <= queue_frag[queue_read];
+      head_frag <= queue_head;
       head_hit <= queue_hit;
     end else if (!head_valid) begin
       head_frag <= port_frag;
@@ -110,7 +123,10 @@ module oit_bank_input
         queue_read <= (queue_read == PTR_W'(DEPTH - 1)) ? '0 : queue_read + 1'b1;
       if (queue_push)
         queue_write <= (queue_write == PTR_W'(DEPTH - 1)) ? '0 : queue_write + 1'b1;
-      queue_count <= queue_count + (PTR_W + 1)'(queue_push) - (PTR_W + 1)'(queue_pop);
+      if (queue_push && !queue_pop)
+        queue_count <= queue_count + 1'b1;
+      else if (queue_pop && !queue_push)
+        queue_count <= queue_count - 1'b1;
     end
   end
 

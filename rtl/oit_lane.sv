@@ -1,35 +1,37 @@
 // OIT lane
 module oit_lane
   import oit_pkg::*;
-(
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               scan_en,
+#(
+  parameter int SOURCES = 4
+) (
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            scan_en,
 
-  // Operations
-  input  logic               op_valid,
-  input  logic [1:0]         op_kind,
-  input  logic [ENTRY_W-1:0] op_entry,
-  input  logic [FRAG_W-1:0]  op_frag,
-  output logic               op_accept,
+  // Operation candidates and the one picked (one-hot, or none)
+  input  logic [SOURCES-1:0]              op_pick,
+  input  logic [SOURCES-1:0][1:0]         op_kinds,
+  input  logic [SOURCES-1:0][ENTRY_W-1:0] op_entries,
+  input  logic [FRAG_W-1:0]               op_frag,
+  output logic                            op_accept,
 
   // Next index
-  output logic               idx_want,
-  input  logic               idx_load,
-  input  logic [INDEX_W-1:0] idx_data,
+  output logic                            idx_want,
+  input  logic                            idx_load,
+  input  logic [INDEX_W-1:0]              idx_data,
 
   // Nodes
-  output logic               node_valid,
-  output logic [NODE_W-1:0]  node_data,
-  output logic [INDEX_W-1:0] node_index,
-  input  logic               node_pop,
+  output logic                            node_valid,
+  output logic [NODE_W-1:0]               node_data,
+  output logic [INDEX_W-1:0]              node_index,
+  input  logic                            node_pop,
 
   // Evicted heads
-  output logic               evict_valid,
-  output logic [ENTRY_W-1:0] evict_entry,
-  output logic [INDEX_W-1:0] evict_head,
+  output logic                            evict_valid,
+  output logic [ENTRY_W-1:0]              evict_entry,
+  output logic [INDEX_W-1:0]              evict_head,
 
-  output logic               busy
+  output logic                            busy
 );
 
   localparam int ENTRIES = 1 << ENTRY_W;
@@ -43,26 +45,55 @@ module oit_lane
   logic [INDEX_W-1:0]      index_value;
   logic [1:0]              node_pending;
 
-  logic       issue_append;
-  logic       issue_fill;
-  logic       issue_evict;
-  logic [1:0] issue_count;
-  logic [1:0] issue_count_next;
-  logic       issue_spill;
-  logic       issue_room;
-  logic       issue_take;
+  logic [SOURCES-1:0][1:0] source_count;
+  logic [SOURCES-1:0]      source_spill;
+  logic [1:0]              issue_kind;
+  logic [ENTRY_W-1:0]      issue_entry;
+  logic                    issue_append;
+  logic                    issue_fill;
+  logic                    issue_evict;
+  logic [1:0]              issue_count;
+  logic [1:0]              issue_count_next;
+  logic                    issue_spill;
+  logic                    issue_room;
+  logic                    issue_take;
 
-  // Decode the operation
-  assign issue_append = op_kind == OP_APPEND;
-  assign issue_fill = op_kind == OP_FILL;
-  assign issue_evict = op_kind == OP_EVICT;
-  assign issue_count = count_table[op_entry];
+  // Look up the exact count of every candidate
+  // The pick arrives late, so the table is read for all candidates at once
+  // and the pick only selects among the results. A FILL never spills and
+  // needs no count.
+  for (genvar source = 0; source < SOURCES; source++) begin : g_source
+    assign source_count[source] = (op_kinds[source] == OP_FILL) ? 2'd0 : count_table[op_entries[source]];
+    assign source_spill[source] = (op_kinds[source] == OP_APPEND && source_count[source] == 2'd3) || (op_kinds[source] == OP_EVICT && source_count[source] != 2'd0);
+  end
 
-  // Decide the spill from the exact count
-  assign issue_spill = (issue_append && issue_count == 2'd3) || (issue_evict && issue_count != 2'd0);
+  // Select the picked candidate
+  always_comb begin
+    issue_kind = '0;
+    issue_entry = '0;
+    issue_count = '0;
+    for (int source = 0; source < SOURCES; source++) begin
+      issue_kind = issue_kind | (op_kinds[source] & {2{op_pick[source]}});
+      issue_entry = issue_entry | (op_entries[source] & {ENTRY_W{op_pick[source]}});
+      issue_count = issue_count | (source_count[source] & {2{op_pick[source]}});
+    end
+  end
+
+  assign issue_append = issue_kind == OP_APPEND;
+  assign issue_fill = issue_kind == OP_FILL;
+  assign issue_evict = issue_kind == OP_EVICT;
+
+  // Accept unless a spill finds no index or node room
+  assign issue_spill = (op_pick & source_spill) != '0;
   assign issue_room = index_loaded && node_pending != 2'(NODE_DEPTH);
-  assign op_accept = rst_n && op_valid && (!issue_spill || issue_room);
+  assign op_accept = rst_n && op_pick != '0 && (!issue_spill || issue_room);
   assign issue_take = op_accept && issue_spill;
+
+  // The bank picks one candidate at most
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      assert ((op_pick & (op_pick - 1'b1)) == '0);
+  end
 
   // Count after the operation
   always_comb begin
@@ -78,7 +109,7 @@ module oit_lane
     if (!rst_n)
       count_table <= '0;
     else if (op_accept)
-      count_table[op_entry] <= issue_count_next;
+      count_table[issue_entry] <= issue_count_next;
   end
 
   // Next-index register
@@ -125,7 +156,7 @@ module oit_lane
     oit_regfile_64x64 u_fragment (
       .clk   (clk),
       .ren   (op_accept),
-      .raddr (op_entry),
+      .raddr (issue_entry),
       .rdata (macro_words[word]),
       .wen   (write_words_enable),
       .waddr (write_entry),
@@ -136,7 +167,7 @@ module oit_lane
   oit_regfile_64x64 u_head (
     .clk   (clk),
     .ren   (op_accept),
-    .raddr (op_entry),
+    .raddr (issue_entry),
     .rdata (macro_head),
     .wen   (write_head_enable),
     .waddr (write_entry),
@@ -157,8 +188,6 @@ module oit_lane
   logic                   read_spill;
   logic [INDEX_W-1:0]     read_index;
 
-  logic                   history_valid;
-  logic [ENTRY_W-1:0]     history_entry;
   logic [2:0][WORD_W-1:0] history_words;
   logic [INDEX_W-1:0]     history_head;
 
@@ -184,7 +213,7 @@ module oit_lane
     read_append <= issue_append;
     read_fill <= issue_fill;
     read_evict <= issue_evict;
-    read_entry <= op_entry;
+    read_entry <= issue_entry;
     read_frag <= op_frag;
     read_count <= issue_count;
     read_spill <= issue_spill;
@@ -197,8 +226,19 @@ module oit_lane
   // youngest result, still in the sort stage, is only compared here and
   // selected in the next cycle.
   assign read_match_sort = sort_valid && sort_entry == read_entry;
-  assign read_match_write = write_valid && write_entry == read_entry;
-  assign read_match_history = history_valid && history_entry == read_entry;
+
+  // Compare against the two older results a cycle early
+  // In the issue cycle they are still in the sort and write-back stages, so
+  // the macro data select starts from flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_match_write <= 1'b0;
+      read_match_history <= 1'b0;
+    end else begin
+      read_match_write <= sort_valid && sort_entry == issue_entry;
+      read_match_history <= write_valid && write_entry == issue_entry;
+    end
+  end
 
   always_comb begin
     if (read_match_write) begin
@@ -325,15 +365,8 @@ module oit_lane
   end
 
   // Keep the landed result for one more cycle
+  // Its entry match is registered in the read stage.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      history_valid <= 1'b0;
-    else
-      history_valid <= write_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    history_entry <= write_entry;
     history_words <= write_words;
     history_head <= write_head;
   end

@@ -1,7 +1,7 @@
 # Bank unit test
 
 BANK_BUILD ?= build/bank
-BANK_TESTS := resident evict_refill five_tiles flush index_starvation node_backpressure restart random
+BANK_TESTS := resident evict_refill five_tiles flush index_starvation node_backpressure restart core_reset random
 BANK_SOURCES := \
   rtl/oit_pkg.sv \
   models/fakeregfile_64x64.v \

@@ -14,7 +14,7 @@ lane-test: lane-test-verilator lane-test-sim
 $(LANE_BINARY): $(LANE_SOURCES)
 	@mkdir -p $(LANE_BUILD)
 	@echo "lane: building the testbench in Verilator"
-	verilator --binary --timing -j 4 --top-module oit_lane_tb -Mdir $(LANE_BUILD)/verilator \
+	verilator --binary --timing --assert -j 4 --top-module oit_lane_tb -Mdir $(LANE_BUILD)/verilator \
 	  -o Voit_lane_tb $(LANE_SOURCES) > $(LANE_BUILD)/verilator_build.log 2>&1 \
 	  || { tail -n 30 $(LANE_BUILD)/verilator_build.log; exit 1; }
 

@@ -120,8 +120,11 @@ module oit_bank_tb;
   int           fragment_serial = 0;
 
   // Lane senders
+  // They start with senders_on, which is set a cycle ahead of the reset
+  // release so that a fragment arrives in the first cycle after reset.
   logic [FRAG_W-1:0] lane_queue[L][$];
   int                lane_credits[L];
+  bit                senders_on = 1'b0;
 
   function automatic int pixel_key(input logic [13:0] x, input logic [13:0] y);
     return int'({y, x});
@@ -154,7 +157,7 @@ module oit_bank_tb;
         lane_credits[lane]++;
       if (lane_credits[lane] > LANE_CREDITS)
         fail($sformatf("lane %0d returned more credits than it had", lane));
-      if (rst_n && lane_credits[lane] > 0 && lane_queue[lane].size() > 0 && $urandom_range(99) < send_percent) begin
+      if (senders_on && lane_credits[lane] > 0 && lane_queue[lane].size() > 0 && $urandom_range(99) < send_percent) begin
         lane_data[FRAG_W * lane +: FRAG_W] <= lane_queue[lane].pop_front();
         lane_credits[lane]--;
         sent = 1'b1;
@@ -388,6 +391,67 @@ module oit_bank_tb;
     if (latency_start >= 0 && node_valid && latency_cycles < 0)
       latency_cycles = (cycle - 1) - latency_start;
   end
+
+  // Outputs stay quiet from the first cycle after reset is seen
+  logic rst_n_before = 1'b0;
+  int   quiet_checks = 0;
+
+  always @(posedge clk) begin
+    rst_n_before <= rst_n;
+  end
+
+  always @(negedge clk) begin
+    if (!rst_n_before && cycle > 1) begin
+      quiet_checks++;
+      if (lane_credit !== '0 || idx_req !== 1'b0 || node_valid !== 1'b0 || tile_req_valid !== 1'b0 || tile_wdata_valid !== 1'b0 || tile_rcredit !== 1'b0)
+        fail("a valid or credit output is not quiet in reset");
+      if (stat_busy !== 1'b0 || stat_resident !== 1'b0 || stat_idx_wait !== 1'b0)
+        fail("a status output is not quiet in reset");
+    end
+  end
+
+  // Drop what the top holds at a core reset
+  task automatic drop_top_state();
+    for (int lane = 0; lane < L; lane++) begin
+      lane_queue[lane].delete();
+      lane_credits[lane] = LANE_CREDITS;
+    end
+    index_requests = 0;
+    nodes_held = 0;
+    fill_credits = FILL_CREDITS;
+    wbeats_held = 0;
+    read_jobs.delete();
+    write_jobs.delete();
+    ack_jobs.delete();
+    credit_jobs.delete();
+    for (int slot = 0; slot < 4; slot++) begin
+      read_busy[slot] = 1'b0;
+      write_busy[slot] = 1'b0;
+    end
+    write_waiting.delete();
+    acked_at.delete();
+  endtask
+
+  // Reset the bank in mid-traffic for at least two cycles
+  // The frame is lost. Fragments are queued before the release, so each lane
+  // sends one in the first cycle after reset.
+  task automatic core_reset(input int length, input int tiles[$]);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    senders_on = 1'b0;
+    @(posedge clk);
+    @(negedge clk);
+    drop_top_state();
+    new_frame();
+    $display("       cycle %0d: core reset for %0d cycles", cycle, length);
+    repeat (length - 2) @(negedge clk);
+    for (int lane = 0; lane < L; lane++)
+      push_fragment(tiles[$urandom_range(tiles.size() - 1)], 0, 2 * $urandom_range(3) + lane % 2, 2 * $urandom_range(3) + lane / 2, 32'($urandom_range(31)));
+    random_traffic(tiles, 200);
+    senders_on = 1'b1;
+    @(posedge clk);
+    rst_n <= 1'b1;
+  endtask
 
   // Wait for the bank to settle
   task automatic wait_empty();
@@ -688,6 +752,22 @@ module oit_bank_tb;
     random_traffic(tiles, 1000);
   endtask
 
+  task automatic run_core_reset();
+    int tiles[$];
+    tiles = '{0, 4, 8, 12, 16};
+    error_beat_percent = 3;
+    fill_delay_min = 4;
+    fill_delay_max = 60;
+    wack_delay_min = 4;
+    wack_delay_max = 60;
+    for (int round = 0; round < 6; round++) begin
+      random_traffic(tiles, 600);
+      wait_cycles($urandom_range(400, 10));
+      core_reset((round < 2) ? 2 : $urandom_range(8, 2), tiles);
+    end
+    random_traffic(tiles, 600);
+  endtask
+
   task automatic run_random();
     int tiles[$];
     tiles = '{0, 4, 8, 12, 16, 20, 24};
@@ -726,6 +806,9 @@ module oit_bank_tb;
       lane_credits[lane] = LANE_CREDITS;
     $display("       test %s", test);
     repeat (5) @(posedge clk);
+    @(negedge clk);
+    senders_on = 1'b1;
+    @(posedge clk);
     rst_n <= 1'b1;
     @(posedge clk);
     case (test)
@@ -736,12 +819,14 @@ module oit_bank_tb;
       "index_starvation": run_index_starvation();
       "node_backpressure": run_node_backpressure();
       "restart": run_restart();
+      "core_reset": run_core_reset();
       "random": run_random();
       default: fail($sformatf("unknown test %s", test));
     endcase
     flush_bank();
     check_lists();
     $display("       cycle %0d: %0d fill reads, %0d held for a write acknowledge, %0d head-tile writes, %0d error beats, %0d nodes", cycle, reads_seen, refills_held, writes_seen, error_beats, nodes_written);
+    $display("       %0d cycles checked quiet in reset", quiet_checks);
     if (errors == 0)
       $display("BANK TEST PASS");
     else

@@ -9,9 +9,9 @@ module oit_lane_tb;
 
   logic               clk = 1'b0;
   logic               rst_n;
-  logic               op_valid;
-  logic [1:0]         op_kind;
-  logic [5:0]         op_entry;
+  logic [3:0]         op_pick;
+  logic [3:0][1:0]    op_kinds;
+  logic [3:0][5:0]    op_entries;
   logic [95:0]        op_frag;
   logic               op_accept;
   logic               idx_want;
@@ -30,9 +30,9 @@ module oit_lane_tb;
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (1'b0),
-    .op_valid    (op_valid),
-    .op_kind     (op_kind),
-    .op_entry    (op_entry),
+    .op_pick     (op_pick),
+    .op_kinds    (op_kinds),
+    .op_entries  (op_entries),
     .op_frag     (op_frag),
     .op_accept   (op_accept),
     .idx_want    (idx_want),
@@ -224,6 +224,24 @@ module oit_lane_tb;
     last_accept = -100;
   endtask
 
+  // Offer an operation among random candidates
+  // The operation goes in a random candidate position, and the others carry
+  // random kinds and entries that the lane must ignore.
+  task automatic offer(input bit present, input logic [1:0] kind, input logic [5:0] entry);
+    int source;
+    source = $urandom_range(3, 0);
+    for (int other = 0; other < 4; other++) begin
+      op_kinds[other] = 2'($urandom());
+      op_entries[other] = 6'($urandom());
+    end
+    op_pick = '0;
+    if (present) begin
+      op_kinds[source] = kind;
+      op_entries[source] = entry;
+      op_pick[source] = 1'b1;
+    end
+  endtask
+
   // One clock cycle
   // Inputs change after the falling edge and the outputs are checked just
   // before the rising edge, where the model takes the same transfers.
@@ -247,16 +265,11 @@ module oit_lane_tb;
         gap_left--;
     end
 
-    op_valid = present;
-    if (present) begin
-      op_kind = op.kind;
-      op_entry = op.entry;
+    offer(present, op.kind, op.entry);
+    if (present)
       op_frag = op.frag;
-    end else begin
-      op_kind = 2'($urandom());
-      op_entry = 6'($urandom());
+    else
       op_frag = {$urandom(), $urandom(), $urandom()};
-    end
 
     idx_load = !model_loaded && cycle >= load_block_until && $urandom_range(99, 0) < load_percent;
     idx_data = idx_load ? 32'(next_grant) : $urandom();
@@ -443,10 +456,10 @@ module oit_lane_tb;
   task automatic reset_pulse(input int length);
     rst_n = 1'b0;
     for (int step = 0; step < length; step++) begin
-      op_valid = 1'b1;
-      op_kind = OP_APPEND;
-      op_entry = 6'($urandom());
-      op_frag = make_frag(entry_pixel(int'(op_entry)), $urandom(), $urandom());
+      logic [5:0] entry;
+      entry = 6'($urandom());
+      offer(1'b1, OP_APPEND, entry);
+      op_frag = make_frag(entry_pixel(int'(entry)), $urandom(), $urandom());
       idx_load = 1'b0;
       node_pop = 1'b0;
       #1;
@@ -484,9 +497,9 @@ module oit_lane_tb;
     set_flow(100, 100);
 
     rst_n = 1'b0;
-    op_valid = 1'b0;
-    op_kind = 2'd0;
-    op_entry = 6'd0;
+    op_pick = '0;
+    op_kinds = '0;
+    op_entries = '0;
     op_frag = '0;
     idx_load = 1'b0;
     idx_data = '0;
