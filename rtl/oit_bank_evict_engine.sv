@@ -126,12 +126,20 @@ module oit_bank_evict_engine
   logic [2:0]   beats_sent;
 
   always_comb begin
-    beat_merged = beat;
     head_count_next = head_count;
     for (int lane = 0; lane < LANES_PER_BANK; lane++) begin
-      if (head_valid[lane]) begin
-        beat_merged[32 * {head_entry[lane][1:0], lane[0]} +: 32] = head_index[lane];
+      if (head_valid[lane])
         head_count_next = head_count_next + 4'd1;
+    end
+  end
+
+  // Decode each word's writer, to keep the word offsets constant
+  always_comb begin
+    beat_merged = beat;
+    for (int word = 0; word < 8; word++) begin
+      for (int lane = 0; lane < LANES_PER_BANK; lane++) begin
+        if (head_valid[lane] && {head_entry[lane][1:0], lane[0]} == 3'(word))
+          beat_merged[32 * word +: 32] = head_index[lane];
       end
     end
   end
