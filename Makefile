@@ -9,6 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 include flow/synth.mk
 include flow/place.mk
+include flow/equiv.mk
 -include tb/bench.mk
 include scripts/checks.mk
 -include model/model.mk
@@ -20,6 +21,7 @@ help:
 	@echo "make unit       unit testbenches"
 	@echo "make synth      synthesis of both levels"
 	@echo "make place      floorplan and placement of both levels"
+	@echo "make equiv      equivalence of the synthesized and placed netlists with the RTL"
 	@echo "make early      sign-off of constraints on the placed levels"
 	@echo "make model      protocol models (outside CI)"
 
@@ -41,7 +43,7 @@ signoff-front:
 	signoff run signoff/oit_bank.toml --only lock,design,bench --out build/signoff/front_bank
 	signoff run signoff/oit_top.toml --only lock,design,bench --out build/signoff/front_top
 
-ci: signoff-front unit place check-floorplan checks early
+ci: signoff-front unit place check-floorplan checks equiv early
 
 clean:
 	rm -rf build/*
