@@ -24,7 +24,8 @@ module oit_alloc_counter
   logic [INDEX_W:0]          next_q;
   logic [PENDING_W-1:0]      pending_q [BANKS];
   logic [2:0]                granted_q;
-  logic                      headroom_valid_q;
+  logic signed [INDEX_W+1:0] difference_q;
+  logic [1:0]                headroom_valid_q;
   logic                      headroom_negative_q;
   logic [3:0]                headroom_q;
 
@@ -36,21 +37,21 @@ module oit_alloc_counter
   logic [2:0]                grantable;
   logic [BANKS-1:0]          grant;
   logic [2:0]                grant_count;
-  logic signed [INDEX_W+1:0] headroom_full;
+  logic [4:0]                headroom_left;
 
   // Form the next five candidate indices in parallel
   for (genvar k = 0; k <= BANKS; k++) begin : gen_plus
     assign next_plus[k] = next_q + (INDEX_W + 1)'(k);
   end
 
-  // Count the indices left under the limit. The headroom register was formed
-  // from the counter of the cycle before, so that cycle's grants are taken off.
-  // A change of pool_limit therefore takes effect one cycle later.
+  // Count the indices left under the limit. The headroom register holds the
+  // limit less the counter of the cycle before, so that cycle's grants are
+  // taken off here.
   assign headroom_plus = {1'b0, headroom_q} + 5'd1;
   assign remaining = (headroom_plus > {2'b00, granted_q}) ? headroom_plus - {2'b00, granted_q} : 5'd0;
 
   always_comb begin
-    if (!headroom_valid_q || headroom_negative_q) begin
+    if (!headroom_valid_q[1] || headroom_negative_q) begin
       grantable = 3'd0;
     end else if (remaining >= 5'd4) begin
       grantable = 3'd4;
@@ -106,22 +107,28 @@ module oit_alloc_counter
     end
   end
 
-  // Register the headroom, saturated, from the current counter value
-  assign headroom_full = signed'({2'b00, pool_limit}) - signed'({1'b0, next_q});
+  // Form the headroom in two steps, the wide difference first, to keep the
+  // subtraction and the saturation in separate cycles. The difference is then
+  // one cycle older than the headroom, so the grants of that cycle (granted_q
+  // at that time) are taken off as it is saturated. A change of pool_limit
+  // takes effect two cycles later.
+  assign headroom_left = (difference_q > 15) ? 5'd15 : 5'(difference_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n || alloc_restart) begin
-      headroom_valid_q <= 1'b0;
+      difference_q <= '0;
+      headroom_valid_q <= '0;
       headroom_negative_q <= 1'b1;
       headroom_q <= '0;
     end else begin
-      headroom_valid_q <= 1'b1;
-      headroom_negative_q <= headroom_full < 0;
-      headroom_q <= (headroom_full > 15) ? 4'd15 : headroom_full[3:0];
+      difference_q <= signed'({2'b00, pool_limit}) - signed'({1'b0, next_q});
+      headroom_valid_q <= {headroom_valid_q[0], 1'b1};
+      headroom_negative_q <= (difference_q < 0) || (headroom_left < {2'b00, granted_q});
+      headroom_q <= 4'(headroom_left - {2'b00, granted_q});
     end
   end
 
   assign alloc_next = next_q[INDEX_W-1:0];
-  assign alloc_exhausted = headroom_valid_q & (headroom_negative_q | (remaining == 5'd0));
+  assign alloc_exhausted = headroom_valid_q[1] & (headroom_negative_q | (remaining == 5'd0));
 
 endmodule

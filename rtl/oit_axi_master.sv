@@ -5,6 +5,7 @@ module oit_axi_master
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      rst_n_async,
+  input  logic                      scan_en,
 
   // Configuration and status
   input  logic [ADDR_W-1:0]         head_base,
@@ -85,7 +86,17 @@ module oit_axi_master
   assign m_axi_arcache = 4'b0011;
   assign m_axi_arprot = 3'b000;
 
+  // Clear the handshake flops from the synchronizer output too, so that every AXI output is known one
+  // edge after rst_n falls and not only once the registered reset copy arrives
+  logic reset;
+
+  assign reset = !rst_n || !rst_n_async;
+
   // Per-bank request queues and write-beat buffers
+  logic [BANKS-1:0]           tile_valid;
+  logic [BANKS-1:0]           tile_write;
+  logic [BANKS*2-1:0]         tile_slot;
+  logic [BANKS*TILE_W-1:0]    tile_id;
   logic [BANKS-1:0]           request_valid;
   logic [BANKS-1:0]           request_write;
   logic [BANKS*2-1:0]         request_slot;
@@ -109,24 +120,33 @@ module oit_axi_master
     logic [OFFSET_W-1:0] tile_x;
     logic [OFFSET_W-1:0] tile_y;
 
-    // Tile offset (ty << TILE_PITCH) | tx
-    assign tile = tile_req_tile[bank*TILE_W +: TILE_W];
+    // Register the request as it arrives from the bank edge, then form the tile offset
+    // (ty << TILE_PITCH) | tx and the address in the next two cycles
+    assign tile = tile_id[bank*TILE_W +: TILE_W];
     assign tile_x = OFFSET_W'(tile[10:0]);
     assign tile_y = OFFSET_W'(tile[21:11]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        tile_valid[bank] <= 1'b0;
         request_valid[bank] <= 1'b0;
         entry_valid[bank] <= 1'b0;
       end else begin
-        request_valid[bank] <= tile_req_valid[bank];
+        tile_valid[bank] <= tile_req_valid[bank];
+        request_valid[bank] <= tile_valid[bank];
         entry_valid[bank] <= request_valid[bank];
       end
     end
 
     always_ff @(posedge clk) begin
-      request_write[bank] <= tile_req_write[bank];
-      request_slot[bank*2 +: 2] <= tile_req_slot[bank*2 +: 2];
+      tile_write[bank] <= tile_req_write[bank];
+      tile_slot[bank*2 +: 2] <= tile_req_slot[bank*2 +: 2];
+      tile_id[bank*TILE_W +: TILE_W] <= tile_req_tile[bank*TILE_W +: TILE_W];
+    end
+
+    always_ff @(posedge clk) begin
+      request_write[bank] <= tile_write[bank];
+      request_slot[bank*2 +: 2] <= tile_slot[bank*2 +: 2];
       request_offset[bank*OFFSET_W +: OFFSET_W] <= (tile_y << tile_pitch) | tile_x;
     end
 
@@ -144,6 +164,7 @@ module oit_axi_master
     ) u_read_queue (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .push      (entry_valid[bank] && !entry_write[bank]),
       .push_data (entry[bank*REQUEST_W +: REQUEST_W]),
       .pop       (read_pop[bank]),
@@ -158,6 +179,7 @@ module oit_axi_master
     ) u_write_queue (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .push      (entry_valid[bank] && entry_write[bank]),
       .push_data (entry[bank*REQUEST_W +: REQUEST_W]),
       .pop       (write_pop[bank]),
@@ -173,6 +195,7 @@ module oit_axi_master
     ) u_beat_buffer (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .push      (tile_wdata_valid[bank]),
       .push_data (tile_wdata[bank*256 +: 256]),
       .pop       (beat_pop[bank]),
@@ -221,7 +244,7 @@ module oit_axi_master
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       read_address_valid <= 1'b0;
       m_axi_arid <= '0;
       m_axi_araddr <= '0;
@@ -272,7 +295,7 @@ module oit_axi_master
   assign write_address_done = m_axi_awvalid && m_axi_awready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       write_address_valid <= 1'b0;
       m_axi_awid <= '0;
       m_axi_awaddr <= '0;
@@ -287,9 +310,16 @@ module oit_axi_master
 
   assign m_axi_awvalid = rst_n_async && write_address_valid;
 
-  // Write data channel, the burst's beats back to back. The output register drives the pins and a skid
-  // register catches the beat loaded while wready is low, so that no beat waits on wready to be fetched.
+  // Write data channel, the burst's beats back to back. A fetch register takes each beat from the
+  // bank's buffer, because the buffers are spread over the hub. The output register drives the pins and
+  // a skid register catches the fetched beat moved on while wready is low, so that no beat waits on
+  // wready to be fetched.
+  logic [BANKS-1:0] bank_select;
   logic [255:0] beat_next;
+  logic [255:0] fetch_data;
+  logic         fetch_valid;
+  logic         fetch_last;
+  logic         fetch_move;
   logic [255:0] skid_data;
   logic         skid_valid;
   logic         skid_last;
@@ -301,12 +331,21 @@ module oit_axi_master
   logic         write_data_done;
   logic         write_finish;
 
-  assign beat_next = beat_head[write_bank*256 +: 256];
+  // Pick the bank's beat by a one-hot select, which is kept in flops beside write_bank
+  always_comb begin
+    beat_next = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      beat_next = beat_next | ({256{bank_select[bank]}} & beat_head[bank*256 +: 256]);
+    end
+  end
+
   assign burst_loaded = beats_loaded[3];
-  assign beat_load = write_active && !burst_loaded && !skid_valid;
+  assign fetch_move = fetch_valid && !skid_valid;
+  assign beat_load = write_active && !burst_loaded && (!fetch_valid || fetch_move);
   assign write_data_done = m_axi_wvalid && m_axi_wready;
   assign out_free = !out_valid || write_data_done;
-  assign write_finish = write_active && burst_loaded && !out_valid && !skid_valid && !write_address_valid;
+  assign write_finish = write_active && burst_loaded && !fetch_valid && !out_valid && !skid_valid
+                        && !write_address_valid;
 
   always_comb begin
     beat_pop = '0;
@@ -317,10 +356,12 @@ module oit_axi_master
     if (!rst_n) begin
       write_active <= 1'b0;
       write_bank <= '0;
+      bank_select <= '0;
       beats_loaded <= '0;
     end else if (write_start) begin
       write_active <= 1'b1;
       write_bank <= write_grant;
+      bank_select <= BANKS'(1) << write_grant;
       beats_loaded <= '0;
     end else if (write_finish) begin
       write_active <= 1'b0;
@@ -329,9 +370,22 @@ module oit_axi_master
     end
   end
 
-  // Move the skid beat to the output first, else take the new beat straight there
+  // Fetch a beat whenever the fetch register is empty or moves on
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset) begin
+      fetch_valid <= 1'b0;
+      fetch_last <= 1'b0;
+    end else if (beat_load) begin
+      fetch_valid <= 1'b1;
+      fetch_last <= (beats_loaded == 4'd7);
+    end else if (fetch_move) begin
+      fetch_valid <= 1'b0;
+    end
+  end
+
+  // Move the skid beat to the output first, else take the fetched beat straight there
+  always_ff @(posedge clk) begin
+    if (reset) begin
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
       m_axi_wlast <= 1'b0;
@@ -341,23 +395,53 @@ module oit_axi_master
         out_valid <= 1'b1;
         m_axi_wlast <= skid_last;
       end else begin
-        out_valid <= beat_load;
-        m_axi_wlast <= (beats_loaded == 4'd7);
+        out_valid <= fetch_move;
+        m_axi_wlast <= fetch_last;
       end
       skid_valid <= 1'b0;
-    end else if (beat_load) begin
+    end else if (fetch_move) begin
       skid_valid <= 1'b1;
-      skid_last <= (beats_loaded == 4'd7);
+      skid_last <= fetch_last;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_free) begin
-      m_axi_wdata <= skid_valid ? skid_data : beat_next;
-    end
-    if (beat_load && !out_free) begin
-      skid_data <= beat_next;
-    end
+  // Gate the wide data registers, so that wready drives one clock gate. The skid register loads every
+  // beat that moves on, and only counts while skid_valid is set.
+  logic fetch_clk;
+  logic out_clk;
+  logic skid_clk;
+
+  oit_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (beat_load),
+    .test_enable (scan_en),
+    .gclk        (fetch_clk)
+  );
+
+  oit_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_free),
+    .test_enable (scan_en),
+    .gclk        (out_clk)
+  );
+
+  oit_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (fetch_move),
+    .test_enable (scan_en),
+    .gclk        (skid_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    fetch_data <= beat_next;
+  end
+
+  always_ff @(posedge out_clk) begin
+    m_axi_wdata <= skid_valid ? skid_data : fetch_data;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= fetch_data;
   end
 
   assign m_axi_wvalid = rst_n_async && out_valid;
@@ -404,7 +488,7 @@ module oit_axi_master
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       read_data_ready <= 1'b0;
     end else begin
       read_data_ready <= &credit_left;
@@ -422,7 +506,7 @@ module oit_axi_master
   logic response_done;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       response_ready <= 1'b0;
     end else begin
       response_ready <= 1'b1;
@@ -444,10 +528,18 @@ module oit_axi_master
     end
   end
 
-  // Error responses, counted saturating
+  // Error responses, counted saturating. The count is split at bit 8 with a registered carry to keep
+  // the carry chain short. The upper part steps one cycle after the lower one, so the lower part is
+  // read from a copy of the same age.
   logic        read_error;
   logic        write_error;
-  logic [32:0] error_sum;
+  logic [8:0]  errors_low_sum;
+  logic [7:0]  errors_low;
+  logic [7:0]  errors_low_seen;
+  logic        errors_carry;
+  logic [23:0] errors_high;
+  logic        errors_saturated;
+  logic        errors_overflow;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -459,17 +551,34 @@ module oit_axi_master
     end
   end
 
-  assign error_sum = {1'b0, axi_errors} + {31'd0, read_error} + {31'd0, write_error};
+  assign errors_low_sum = {1'b0, errors_low} + {8'd0, read_error} + {8'd0, write_error};
+  assign errors_overflow = errors_saturated || ((&errors_high) && errors_low_sum[8]);
 
+  // Saturate once the upper part is full and the lower part carries, and hold all ones from then on.
+  // A carry still on its way to the upper part leaves the lower part too small to carry again in the
+  // same cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      axi_errors <= '0;
-    end else if (error_sum[32]) begin
-      axi_errors <= '1;
+      errors_low <= '0;
+      errors_low_seen <= '0;
+      errors_carry <= 1'b0;
+      errors_high <= '0;
+      errors_saturated <= 1'b0;
     end else begin
-      axi_errors <= error_sum[31:0];
+      errors_low_seen <= errors_low;
+      errors_low <= errors_low_sum[7:0];
+      errors_carry <= errors_low_sum[8];
+      errors_saturated <= errors_overflow;
+      if (errors_overflow) begin
+        errors_high <= '1;
+        errors_low_seen <= '1;
+      end else begin
+        errors_high <= errors_high + {23'd0, errors_carry};
+      end
     end
   end
+
+  assign axi_errors = {errors_high, errors_low_seen};
 
   // Bursts outstanding, at most one read and one write per bank and slot, counted from registered
   // handshakes to keep the AXI inputs off the counters' carry chains
@@ -517,8 +626,8 @@ module oit_axi_master
     if (!rst_n) begin
       axi_idle <= 1'b0;
     end else begin
-      axi_idle <= !(|request_valid) && !(|entry_valid) && (&read_empty) && (&write_empty) && (&beats_empty)
-                  && !write_active && !read_address_valid && !read_issued && !write_issued
+      axi_idle <= !(|tile_valid) && !(|request_valid) && !(|entry_valid)
+                  && (&read_empty) && (&write_empty) && (&beats_empty) && !write_active && !read_address_valid && !read_issued && !write_issued
                   && (reads_outstanding == '0) && (writes_outstanding == '0);
     end
   end

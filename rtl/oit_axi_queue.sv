@@ -5,6 +5,7 @@ module oit_axi_queue #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               push,
   input  logic [WIDTH-1:0]   push_data,
   input  logic               pop,
@@ -41,10 +42,20 @@ module oit_axi_queue #(
     end
   end
 
-  // Storage, no reset
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_data;
+  // Storage, no reset. Each entry is clocked only when it is written, so that the write pointer
+  // drives one clock gate an entry and not a multiplexer on every bit.
+  for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
+    logic entry_clk;
+
+    oit_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && (write_pointer == DEPTH_W'(e))),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[e] <= push_data;
     end
   end
 

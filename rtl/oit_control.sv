@@ -239,6 +239,7 @@ module oit_control
     .clk              (clk),
     .rst_n            (rst_n),
     .rst_n_async      (rst_n_async),
+    .scan_en          (scan_en),
     .head_base        (head_base),
     .tile_pitch       (tile_pitch),
     .axi_idle         (axi_idle),

@@ -8,9 +8,9 @@ module oit_crossbar
   input  logic                                   rst_n,
   input  logic                                   scan_en,
 
-  // Registered beat
-  input  logic [FRAGS_PER_BEAT-1:0]              beat_valid,
+  // Registered beat and the lane port of each fragment
   input  logic [BEAT_W-1:0]                      beat_data,
+  input  logic [FRAGS_PER_BEAT*BANKS*LANES_PER_BANK-1:0] beat_port,
 
   // Lane ports of all banks, bank b lane l at index 4b+l
   output logic [BANKS*LANES_PER_BANK-1:0]        lane_valid,
@@ -53,6 +53,12 @@ module oit_crossbar
     logic [2*STORED_W-1:0] in_data;
     logic                  out_valid;
     logic [STORED_W-1:0]   out_data;
+    logic                  lane_rst_q;
+
+    // Copy the reset for each FIFO to keep its fanout local
+    always_ff @(posedge clk) begin
+      lane_rst_q <= rst_n;
+    end
 
     // Pick this lane's fragment from each quad
     for (genvar quad = 0; quad < 2; quad++) begin : gen_quad
@@ -65,7 +71,7 @@ module oit_crossbar
         for (int i = 0; i < QUAD_FRAGS; i++) begin
           logic [FRAG_W-1:0] frag;
           frag = beat_data[(quad*QUAD_FRAGS+i)*FRAG_W +: FRAG_W];
-          match[i] = beat_valid[quad*QUAD_FRAGS+i] & (frag_bank(frag) == BANK) & (frag_lane(frag) == LANE);
+          match[i] = beat_port[(quad*QUAD_FRAGS+i)*LANE_PORTS + port];
           picked = picked | ({STORED_W{match[i]}} & pack_fragment(frag));
         end
       end
@@ -75,7 +81,7 @@ module oit_crossbar
 
       // A quad holds at most one fragment per lane
       always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (lane_rst_q) begin
           assert ((match & (match - 1'b1)) == '0);
         end
       end
@@ -86,7 +92,7 @@ module oit_crossbar
       .WIDTH (STORED_W)
     ) u_fifo (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (lane_rst_q),
       .scan_en       (scan_en),
       .in_valid      (in_valid),
       .in_data       (in_data),

@@ -32,6 +32,8 @@ module oit_lane_fifo
   logic [COUNT_W-1:0]   count_q;
   logic [POINTER_W-1:0] read_q;
   logic [POINTER_W-1:0] write_q;
+  logic                 even_parity_q;
+  logic                 odd_parity_q;
   logic [CREDIT_W-1:0]  credit_q;
 
   logic [WIDTH-1:0]     older_data;
@@ -85,6 +87,8 @@ module oit_lane_fifo
       count_q <= '0;
       read_q <= '0;
       write_q <= '0;
+      even_parity_q <= 1'b0;
+      odd_parity_q <= 1'b0;
       credit_q <= CREDIT_W'(LANE_CREDITS);
     end else begin
       count_q <= count_next;
@@ -93,17 +97,22 @@ module oit_lane_fifo
       end
       if (write1) begin
         write_q <= write_next2;
+        even_parity_q <= write_next2[0];
+        odd_parity_q <= write_next2[0];
       end else if (write0) begin
         write_q <= write_next1;
+        even_parity_q <= write_next1[0];
+        odd_parity_q <= write_next1[0];
       end
       credit_q <= credit_next;
     end
   end
 
   // Select write data once per entry parity. The two entries written in one
-  // cycle always differ in parity, because the depth is even.
-  assign even_data = write_q[0] ? newer_data : write0_data;
-  assign odd_data = write_q[0] ? write0_data : newer_data;
+  // cycle always differ in parity, because the depth is even. Each select
+  // has its own copy of the write pointer's low bit, to keep its load small.
+  assign even_data = even_parity_q ? newer_data : write0_data;
+  assign odd_data = odd_parity_q ? write0_data : newer_data;
 
   // Clock each entry only when it is written
   for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
@@ -129,7 +138,9 @@ module oit_lane_fifo
   // fragments and credits already ensure in those two cycles count as freed
   // entries. The answer is formed for each growth of this cycle (-1 to 2)
   // and picked last, since the growth comes from the beat late in the cycle.
-  assign credit_least = (credit_q == '0 && !credit_return) ? '0 : credit_q + CREDIT_W'(credit_return) - 1'b1;
+  // A credit returning this cycle is not counted, because it comes from the
+  // bank's port register across the die and would lengthen the ready loop.
+  assign credit_least = (credit_q == '0) ? '0 : credit_q - 1'b1;
 
   always_comb begin
     for (int g = 0; g < 4; g++) begin

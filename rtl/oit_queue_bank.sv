@@ -30,6 +30,7 @@ module oit_queue_bank
   logic [POINTER_W-1:0] read_q;
   logic [POINTER_W-1:0] write_q;
   logic                 staged_q;
+  logic                 staged_select_q;
 
   logic [ADDR_W-1:0]    node_addr;
   logic                 bypass;
@@ -48,14 +49,15 @@ module oit_queue_bank
   // Form the node address on entry
   assign node_addr = node_base + {3'b000, node_index, 5'b00000};
 
-  // Pass a node straight through while nothing is queued
+  // Pass a node straight through while nothing is queued. A copy of staged_q
+  // drives the wide head multiplexer, so that the pointer logic keeps a light load.
   assign bypass = node_valid & (count_q == '0) & ~staged_q;
   assign head_valid = staged_q | bypass;
-  assign head_node = staged_q ? read_entry[NODE_W-1:0] : node_data;
-  assign head_addr = staged_q ? read_entry[NODE_W +: ADDR_W] : node_addr;
+  assign head_node = staged_select_q ? read_entry[NODE_W-1:0] : node_data;
+  assign head_addr = staged_select_q ? read_entry[NODE_W +: ADDR_W] : node_addr;
 
   // Queue what did not leave, and fetch the next head. Both outcomes are
-  // formed ahead, because the pop follows the ready pin late in the cycle.
+  // formed ahead, because the pop comes back from the write port late in the cycle.
   assign stored = count_q != '0;
   assign write_hold = node_valid;
   assign write_pop = node_valid & ~bypass;
@@ -73,6 +75,7 @@ module oit_queue_bank
       read_q <= '0;
       write_q <= '0;
       staged_q <= 1'b0;
+      staged_select_q <= 1'b0;
     end else begin
       count_q <= head_pop ? count_pop : count_hold;
       if (read) begin
@@ -82,6 +85,7 @@ module oit_queue_bank
         write_q <= write_q + 1'b1;
       end
       staged_q <= head_pop ? read_pop : (read_hold | staged_q);
+      staged_select_q <= head_pop ? read_pop : (read_hold | staged_q);
     end
   end
 

@@ -55,6 +55,11 @@ module oit_registers
   logic        index_wait;
   logic [3:0]  accepted;
   logic [31:0] fragments;
+  logic [8:0]  fragments_low_sum;
+  logic [7:0]  fragments_low;
+  logic [7:0]  fragments_low_seen;
+  logic        fragments_carry;
+  logic [23:0] fragments_high;
 
   assign write = access && access_write;
 
@@ -124,14 +129,25 @@ module oit_registers
     end
   end
 
-  // Fragment count, wrapping
+  // Fragment count, wrapping. The count is split at bit 8 with a registered carry to keep the carry
+  // chain short. The upper part steps one cycle after the lower one, so the lower part is read from a
+  // copy of the same age.
   always_ff @(posedge clk) begin
     if (!rst_n || fragments_clear) begin
-      fragments <= '0;
+      fragments_low <= '0;
+      fragments_low_seen <= '0;
+      fragments_carry <= 1'b0;
+      fragments_high <= '0;
     end else begin
-      fragments <= fragments + {28'd0, accepted};
+      fragments_low <= fragments_low_sum[7:0];
+      fragments_low_seen <= fragments_low;
+      fragments_carry <= fragments_low_sum[8];
+      fragments_high <= fragments_high + {23'd0, fragments_carry};
     end
   end
+
+  assign fragments_low_sum = {1'b0, fragments_low} + {5'd0, accepted};
+  assign fragments = {fragments_high, fragments_low_seen};
 
   // Read multiplexer
   always_comb begin

@@ -97,8 +97,8 @@ module oit_top
   logic [BANKS-1:0] port_rst_q;
 
   // Input stage and crossbar
-  logic [FRAGS_PER_BEAT-1:0] beat_valid;
   logic [BEAT_W-1:0] beat_data;
+  logic [FRAGS_PER_BEAT*LANE_PORTS-1:0] beat_port;
   logic stream_ready;
   logic crossbar_room;
   logic input_empty;
@@ -249,8 +249,8 @@ module oit_top
     .frag_valid    (frag_valid),
     .frag_ready    (frag_ready),
     .frag_data     (frag_data),
-    .beat_valid    (beat_valid),
     .beat_data     (beat_data),
+    .beat_port     (beat_port),
     .stream_enable (stream_enable),
     .crossbar_room (crossbar_room),
     .stream_ready  (stream_ready),
@@ -262,8 +262,8 @@ module oit_top
     .clk          (clk),
     .rst_n        (crossbar_rst_q),
     .scan_en      (scan_en),
-    .beat_valid   (beat_valid),
     .beat_data    (beat_data),
+    .beat_port    (beat_port),
     .lane_valid   (xbar_lane_valid),
     .lane_data    (xbar_lane_data),
     .lane_credit  (xbar_lane_credit),

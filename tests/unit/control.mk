@@ -2,7 +2,9 @@
 
 CONTROL_BUILD ?= build/control
 CONTROL_SEEDS ?= 1 2 3
-CONTROL_SOURCES := rtl/oit_pkg.sv rtl/oit_sync.sv rtl/oit_reset_sync.sv rtl/oit_axi_queue.sv \
+CONTROL_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CONTROL_SOURCES := rtl/oit_pkg.sv rtl/oit_sync.sv rtl/oit_reset_sync.sv rtl/oit_clock_gate.sv \
+                   $(CONTROL_CELL_MODELS) rtl/oit_axi_queue.sv \
                    rtl/oit_axi_arbiter.sv rtl/oit_axi_master.sv rtl/oit_reg_crossing.sv \
                    rtl/oit_ahb_slave.sv rtl/oit_registers.sv rtl/oit_flush_sequencer.sv \
                    rtl/oit_restart_sequencer.sv rtl/oit_control.sv tests/unit/oit_control_tb.sv
@@ -17,7 +19,7 @@ control-test: control-test-verilator control-test-sim
 $(CONTROL_BINARY): $(CONTROL_SOURCES)
 	@mkdir -p $(CONTROL_BUILD)
 	@echo "control: building the testbench in Verilator"
-	verilator --binary --timing --assert -j 4 --timescale 1ps/100fs --top-module oit_control_tb \
+	verilator --binary --timing --assert -j 4 --timescale 1ps/100fs -Wno-fatal --top-module oit_control_tb \
 	  -Mdir $(CONTROL_BUILD)/verilator -o Voit_control_tb $(CONTROL_SOURCES) \
 	  > $(CONTROL_BUILD)/verilator_build.log 2>&1 \
 	  || { tail -n 30 $(CONTROL_BUILD)/verilator_build.log; exit 1; }

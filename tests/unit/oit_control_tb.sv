@@ -33,7 +33,8 @@ module oit_control_tb;
   // Core reset as the top builds it
   logic rst_pin = 1'b1;
   logic rst_n_async;
-  logic rst_n = 1'b0;
+  // Leave the registered copy unknown until its first edge, as after power-up
+  logic rst_n;
   logic hresetn = 1'b1;
 
   oit_reset_sync u_core_reset_sync (
@@ -805,6 +806,12 @@ module oit_control_tb;
     #10;
     rst_pin = 1'b0;
     hresetn = 1'b0;
+    @(posedge clk);
+    #1;
+    if ($isunknown({m_axi_awvalid, m_axi_wvalid, m_axi_arvalid, m_axi_bready, m_axi_rready, m_axi_awid,
+                    m_axi_awaddr, m_axi_arid, m_axi_araddr, m_axi_wlast})) begin
+      fail("AXI control output unknown one edge after reset");
+    end
     repeat (4) @(negedge hclk);
     if (!ahb_hreadyout || ahb_hresp) begin
       fail("hreadyout low or hresp high during hresetn");

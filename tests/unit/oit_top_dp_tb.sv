@@ -1055,7 +1055,13 @@ module oit_top_dp_tb;
   initial begin
     longint cycles;
     $display("[%0t] reset", $time);
-    tick(4);
+    // Check the pins at the second edge. rst_n is low from time 0 without a falling edge, so the
+    // synchronizer only takes the reset at the first one.
+    tick(2);
+    if ($isunknown({frag_ready, wr0_valid, wr1_valid, wr0_mask, wr1_mask})) begin
+      fail("stream ready or a write port control pin unknown one edge after reset");
+    end
+    tick(2);
     #(period_ns * 0.3);
     rst_n = 1'b1;
     hresetn = 1'b1;
