@@ -38,10 +38,10 @@ early: build/oit_bank/3_place.def build/oit_top/3_place.def
 	signoff run signoff/oit_bank.toml --early build/oit_bank/3_place.def --out build/signoff/early_bank
 	signoff run signoff/oit_top.toml --early build/oit_top/3_place.def --out build/signoff/early_top
 
-# Check the lock, the design description and the testbench
+# Check the lock, the design description, the testbench, its coverage and its mutants
 signoff-front:
-	signoff run signoff/oit_bank.toml --only lock,design,bench --out build/signoff/front_bank
-	signoff run signoff/oit_top.toml --only lock,design,bench --out build/signoff/front_top
+	signoff run signoff/oit_bank.toml --only lock,design,bench,coverage,mutants --out build/signoff/front_bank
+	signoff run signoff/oit_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/front_top
 
 ci: signoff-front unit place check-floorplan checks equiv early
 
