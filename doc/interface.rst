@@ -31,7 +31,9 @@ Beat and arrival order
 
 Fragment *i* (0 to 7) of a beat is ``frag_data[96*i +: 96]``. Quad 0 is fragments 0 to 3 and quad 1 is
 fragments 4 to 7. Arrival order is beat order, and within a beat ascending *i*. Every pixel's fragments
-are appended in arrival order.
+are appended in arrival order. Each quad must be an aligned 2x2 quad, so its covered fragments fall in
+four different lanes. The crossbar takes at most one fragment of each quad into a lane FIFO, and a quad
+that breaks this rule is lost (the RTL asserts it in simulation).
 
 Mapping
 ~~~~~~~
@@ -344,7 +346,8 @@ Registers are 32-bit words in the core domain.
    * - 0x20
      - NEXT_INDEX
      - RO
-     - next index the counter will grant, 1 after reset
+     - next index the counter will grant, 1 after reset. Soon after reset or a restart it reads up to 49,
+       because every bank fetches the indices it holds ahead (8 in its FIFO and one for each lane)
    * - 0x24
      - AXI_ERRORS
      - RO
@@ -577,10 +580,11 @@ No port accepts a transfer while the logic behind it is in reset.
        and the AXI link is reset with it.
    * - First core cycle after core reset
      - ``frag_ready`` stays low until ENABLE is written 1, and no write-port or AXI valid is high.
-       Registers hold their reset values, ``NEXT_INDEX`` is 1 and ``STATUS.IDLE`` is 1.
+       Registers hold their reset values and ``STATUS`` reads 0x5 (IDLE, and EXHAUSTED because
+       ``POOL_LIMIT`` resets to 0).
    * - AHB access while the core is in reset
      - Completes with ERROR and has no effect.
-   * - AHB access within 5 ``hclk`` cycles after ``rst_n`` rises
+   * - AHB access within 12 ``hclk`` cycles after ``rst_n`` rises
      - Completes with ERROR and no effect, or normally. Either is correct, because the release crosses a
        synchronizer. A later access completes normally.
    * - Fabric reset asserted in mid-traffic
