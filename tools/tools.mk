@@ -11,6 +11,12 @@ SYNTHESIZE = mkdir -p $(2) && set -o pipefail && \
 # Place and route
 PLACE_ROUTE = laypnr -exit -no_splash -threads 4
 
+# Clock tree options of the layout tool: skew bound and register clock slew at the slow corner
+export CTS_ARGS = -max_skew 30 -max_slew 50
+
+# Tool settings sourced before each timing repair
+export REPAIR_HOOK = tools/hooks/repair.tcl
+
 # Simulation
 # Call as $(call SIM_RUN,sources,top,seed).
 SIMULATE = poppy sim
