@@ -9,6 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 include flow/synth.mk
 include flow/place.mk
+include flow/route.mk
 include flow/equiv.mk
 -include tb/bench.mk
 include scripts/checks.mk

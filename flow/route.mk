@@ -1,0 +1,38 @@
+# Clock tree, routing and final stages of the bank and the top
+
+# Repair in layout mode, which leaves scan_en free, so that the shift paths get hold repair too
+ROUTE_VARIABLES = SIGNOFF_MODE=layout
+
+build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/scenes.tcl
+	$(call PNR_STAGE,$*,cts,$(ROUTE_VARIABLES))
+
+build/%/5_route.odb: build/%/4_cts.odb flow/route.tcl flow/scenes.tcl
+	$(call PNR_STAGE,$*,route,$(ROUTE_VARIABLES))
+
+build/%/6_final.odb: build/%/5_route.odb flow/finish.tcl flow/merge_gds.py
+	$(call PNR_STAGE,$*,finish)
+
+build/%/final.def build/%/final.gds build/%/final.v build/%/final.spef: build/%/6_final.odb
+	@test -f $@
+
+# The top merges the routed bank's layout into its own
+build/oit_top/6_final.odb: build/oit_bank/final.gds
+
+# Write the bank's views from the routed bank, one corner a session, because a session with
+# several corners gives every view the slow clock-to-output. These rules replace the placed
+# views, so the top is placed against the routed bank.
+BANK_LIBS = $(PNR_CORNERS:%=build/oit_bank/oit_bank_%.lib)
+
+$(BANK_LIBS): build/oit_bank/oit_bank_%.lib: build/oit_bank/6_final.odb flow/views.tcl
+	$(call PNR_STAGE,oit_bank,views,CORNER=$*,_$*)
+
+cts-bank: build/oit_bank/4_cts.odb
+route-bank: build/oit_bank/5_route.odb
+finish-bank: build/oit_bank/final.gds $(BANK_LIBS)
+cts-top: build/oit_top/4_cts.odb
+route-top: build/oit_top/5_route.odb
+finish-top: build/oit_top/final.gds
+
+.PHONY: cts-bank route-bank finish-bank cts-top route-top finish-top
+
+.PRECIOUS: build/%/4_cts.odb build/%/5_route.odb build/%/6_final.odb

@@ -1,0 +1,67 @@
+# Routing stage
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/scenes.tcl
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+source [file dirname [info script]]/timing.tcl
+set_propagated_clock [all_clocks]
+define_corner_scenes
+
+# Keep part of each layer's tracks for the detailed router. The top's corridor needs M4 and M6
+# nearly full, so the top keeps little on the upper layers and more on M2, where the pins are.
+if {$design eq "oit_top"} {
+  set adjustments {M2 0.35 M3 0.2 M4 0.1 M5 0.15 M6 0.1 M7 0.1}
+} else {
+  set adjustments [list $signal_layers 0.25]
+}
+foreach {layers adjustment} $adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# Route globally. The stage stops here on overflow.
+puts "Routing globally"
+global_route -guide_file $build/5_route.guide -congestion_report_file $build/5_congestion.rpt -verbose
+
+# Repair slew, setup and hold on the global routes, and route what the repairs changed
+puts "Repairing timing on the global routes"
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 8
+detailed_placement
+global_route -end_incremental -guide_file $build/5_route.guide -congestion_report_file $build/5_congestion.rpt
+check_placement
+
+# Report the global routes
+estimate_parasitics -global_routing
+report_scene_slack
+report_design_area
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
+  > $build/5_global_paths.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $build/5_global_paths.rpt
+write_db $build/5_global.odb
+
+# Route in detail
+puts "Routing in detail"
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $build/5_route_drc.rpt -droute_end_iter 64
+set report [open $build/5_route_drc.rpt]
+puts "Router violations left: [regexp -all {violation type} [read $report]]"
+close $report
+
+# Save the routes before extraction, which drops the router's patches
+write_db $build/5_route.odb
+write_def $build/5_route.def
+
+# Time the routed design on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_route.spef
+read_spef $build/5_route.spef
+report_scene_slack
+report_port_registers
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
+  > $build/5_route_paths.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $build/5_route_paths.rpt
