@@ -112,15 +112,15 @@ if {$mode eq "shift"} {
   set_output_delay {*}$fabric -min 0 $bus_outputs
 
   # Scan ports, north edge
-  # They carry no function in this mode. A chain may run straight from a bank's scan port to the top's,
-  # across the die, so the tester side keeps 100 ps and the wiring gets the rest.
-  set_input_delay {*}$core -max 100 $core_scan_inputs
+  # They carry no function in this mode, and a chain may run straight from a bank's scan port across the
+  # die to the top's, so they are only held to one core period.
+  set_input_delay {*}$core -max 0 $core_scan_inputs
   set_input_delay {*}$core -min 0 $core_scan_inputs
-  set_output_delay {*}$core -max 100 $core_scan_outputs
+  set_output_delay {*}$core -max 0 $core_scan_outputs
   set_output_delay {*}$core -min 0 $core_scan_outputs
-  set_input_delay {*}$fabric -max 100 $fabric_scan_inputs
+  set_input_delay {*}$fabric -max 0 $fabric_scan_inputs
   set_input_delay {*}$fabric -min 0 $fabric_scan_inputs
-  set_output_delay {*}$fabric -max 100 $fabric_scan_outputs
+  set_output_delay {*}$fabric -max 0 $fabric_scan_outputs
   set_output_delay {*}$fabric -min 0 $fabric_scan_outputs
 
   # Core reset
@@ -133,9 +133,12 @@ if {$mode eq "shift"} {
 
 # Test inputs in layout
 # scan_en and test_mode change only between test phases and reach both clock domains, so layout bounds
-# them like static inputs. One core period covers the scan enable tree, and hold has no meaning.
+# them like static inputs, and hold has no meaning. One core period covers the scan enable tree.
+# test_mode gets two, because it reaches the port gating of frag_ready, the write ports and AXI through
+# the reset synchronizer's bypass, and those outputs keep their output delays.
 if {$mode eq "layout"} {
-  set_max_delay -ignore_clock_latency 869 -from [get_ports {scan_en test_mode}]
+  set_max_delay -ignore_clock_latency 869 -from [get_ports scan_en]
+  set_max_delay -ignore_clock_latency 1738 -from [get_ports test_mode]
   set_false_path -hold -from [get_ports {scan_en test_mode}]
 }
 

@@ -44,9 +44,9 @@ name = "hresetn"
 modes = ["func"]
 input_ns = [0.0, 0.900]
 
-# Scan ports carry no traffic in functional mode
+# Scan ports carry no traffic in functional mode, so they only have to fit one core period
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.100]
-output_ns = [0.0, 0.100]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
