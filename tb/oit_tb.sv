@@ -453,6 +453,11 @@ module oit_tb;
         break;
       end
     end
+
+    // Granted indices that no node used can only sit in the banks' index FIFOs and next-index registers
+    if (next_index - 1 > node_cycle.num() + BANKS * (INDEX_CREDITS + LANES_PER_BANK))
+      fail($sformatf("%s: %0d indices granted, %0d nodes written, more unused than the banks can hold", label,
+                     next_index - 1, node_cycle.num()));
     reg_read(REG_FRAGMENTS, value);
     if (value != 32'(frags_accepted))
       fail($sformatf("%s: FRAGMENTS %0d, %0d accepted", label, value, frags_accepted));
@@ -528,6 +533,64 @@ module oit_tb;
     $display("FIGURE workload_start_ns %0d", int'(real'(mark_cycle[0]) * period_ns));
     $display("FIGURE workload_end_ns %0d", int'(real'(mark_cycle[1]) * period_ns));
     flush_and_check("workload");
+    workload_bank0_extras();
+  endtask
+
+  // After the measured stretch, put bank 0 through refills, forwarding, thrash and a frame restart, so that the
+  // workload run alone exercises a whole bank
+  task automatic workload_bank0_extras();
+    logic [BEAT_W-1:0] beat;
+    logic [31:0] ctrl;
+    int unsigned order [4] = '{tile_id(7, 11), tile_id(6, 10), tile_id(5, 9), tile_id(4, 8)};
+    int unsigned px [4] = '{8, 10, 12, 14};
+    int unsigned tiles [$];
+
+    // Refill the bank's four tiles in reverse order, so that each slot now loads another tile's heads from L2
+    note("workload: bank 0 tiles refilled in reverse order from their written heads");
+    for (int layer = 0; layer < 2; layer++) begin
+      foreach (order[t]) begin
+        for (int pair = 0; pair < 8; pair++) begin
+          stimulus::put_quad(beat, 0, order[t] & 32'h7FF, order[t] >> 11, (2 * pair) % 4, (2 * pair) / 4, 4'hF, 1);
+          stimulus::put_quad(beat, 1, order[t] & 32'h7FF, order[t] >> 11, (2 * pair + 1) % 4, (2 * pair + 1) / 4,
+                             4'hF, 1);
+          beats.push_back(beat);
+        end
+      end
+    end
+    flush_and_check("workload refill");
+
+    // Tile (1, 1) sits in bank 0
+    depth_mode = 1;
+    push_entry_sequences("workload", px);
+    depth_mode = 0;
+    flush_and_check("workload entry sequences");
+
+    // Six tiles of bank 0 in random quads, with slow write data and responses so refills race write-backs
+    note("workload: six tiles of bank 0 thrashed with slow write data and responses");
+    tiles = '{tile_id(0, 0), tile_id(4, 0), tile_id(8, 0), tile_id(12, 0), tile_id(1, 1), tile_id(5, 1)};
+    w_ready_pct = 40;
+    write_latency_min = 30;
+    write_latency_max = 120;
+    read_latency_min = 3;
+    read_latency_max = 60;
+    stimulus::push_random(120, tiles, 80);
+    flush_and_check("workload thrash");
+    w_ready_pct = 100;
+
+    // Frame restart, then a frame that spills again
+    note("workload: frame restart, then a second frame on the same tiles");
+    reg_write(REG_CTRL, CTRL_ENABLE | CTRL_RESTART);
+    for (int polls = 0; polls < 200; polls++) begin
+      reg_read(REG_CTRL, ctrl);
+      if (!ctrl[2])
+        break;
+    end
+    if (ctrl[2])
+      fail("RESTART still reads 1");
+    new_frame();
+    tiles = '{tile_id(0, 0), tile_id(4, 0)};
+    stimulus::push_random(100, tiles, 100);
+    flush_and_check("workload after restart");
   endtask
 
   task automatic test_lockstep();
@@ -592,25 +655,30 @@ module oit_tb;
     flush_and_check("latency");
   endtask
 
-  task automatic test_same_pixel();
-    logic [BEAT_W-1:0] beat;
-    int unsigned px [4] = '{16, 18, 20, 22};
+  // Entry sequences on lane 0 of the tile in row 1 that holds pixels (px, 8), each repeated through every count
+  task automatic push_entry_sequences(string label, int unsigned px [4]);
     string patterns [4] = '{"00", "010", "0120", "01230"};
-    configure(40'h01_0000_0000, 40'h02_0000_0000, 32'h000F_FFFF, 4'd3);
-    enable();
-    depth_mode = 1;
-
-    // Entry sequences on lane 0 of tile (2, 1) in bank 3, each repeated through every count
     for (int kind = 0; kind < 4; kind++) begin
-      note($sformatf("same_pixel: entry sequence %s (0 is P, 1 Q, 2 R, 3 S), six times", patterns[kind]));
+      note($sformatf("%s: entry sequence %s (0 is P, 1 Q, 2 R, 3 S), six times", label, patterns[kind]));
       for (int round = 0; round < 6; round++) begin
         for (int step = 0; step < patterns[kind].len(); step++)
           stimulus::push_lane_beat(px[int'(patterns[kind][step]) - 48], 0);
       end
     end
-    note("same_pixel: P twice in one beat, six times");
+    note($sformatf("%s: P twice in one beat, six times", label));
     for (int round = 0; round < 6; round++)
       stimulus::push_lane_beat(px[0], 1);
+  endtask
+
+  task automatic test_same_pixel();
+    logic [BEAT_W-1:0] beat;
+    int unsigned px [4] = '{16, 18, 20, 22};
+    configure(40'h01_0000_0000, 40'h02_0000_0000, 32'h000F_FFFF, 4'd3);
+    enable();
+    depth_mode = 1;
+
+    // Tile (2, 1) sits in bank 3
+    push_entry_sequences("same_pixel", px);
 
     // A spill chain on one pixel with equal depths
     note("same_pixel: chain of 36 equal-depth fragments on one pixel");
@@ -654,8 +722,9 @@ module oit_tb;
       fail($sformatf("a tile miss under load drops the rate from %0d to %0d", rate_before, rate_after));
     flush_and_check("evict under load");
 
-    // Five tiles of bank 2 on one quad row, with slow write responses so refills race them
-    note("evict: five tiles of bank 2 on one quad row, slow write responses");
+    // Five tiles each of banks 2 and 3 on one quad row, with slow write responses so refills race them. Bank 3's
+    // quads leave lane 0 empty, so that its misses are taken while lane 0 offers no tile of its own.
+    note("evict: five tiles each of banks 2 and 3 on one quad row, slow write responses");
     write_latency_min = 40;
     write_latency_max = 120;
     read_latency_min = 5;
@@ -664,6 +733,9 @@ module oit_tb;
       for (int t = 0; t < 5; t++) begin
         stimulus::put_quad(beat, 0, 4 * t, 2, (round % 2) * 2, 0, 4'hF);
         stimulus::put_quad(beat, 1, 4 * t, 2, (round % 2) * 2 + 1, 0, 4'hF);
+        beats.push_back(beat);
+        stimulus::put_quad(beat, 0, 4 * t + 1, 2, (round % 2) * 2, 0, 4'hE);
+        stimulus::put_quad(beat, 1, 4 * t + 1, 2, (round % 2) * 2 + 1, 0, 4'hE);
         beats.push_back(beat);
       end
     end
@@ -676,6 +748,7 @@ module oit_tb;
 
   task automatic test_flush();
     int unsigned tiles [$];
+    logic [BEAT_W-1:0] beat;
     logic [31:0] status;
     logic [31:0] ctrl;
     longint unsigned seen;
@@ -742,6 +815,52 @@ module oit_tb;
     wait_flush_done("flush with held ports");
     ref_model::check_lists("flush with held ports");
     check_counters("flush with held ports");
+
+    // Give banks 2 and 3 one full tile each, then back their lanes up behind held write ports
+    note("flush: flush racing fragments queued for banks 2 and 3 behind held write ports");
+    for (int layer = 0; layer < 3; layer++) begin
+      for (int quad = 0; quad < 16; quad++) begin
+        stimulus::put_quad(beat, 0, 6, 4, quad % 4, quad / 4, 4'hF);
+        stimulus::put_quad(beat, 1, 7, 4, quad % 4, quad / 4, 4'hF);
+        beats.push_back(beat);
+      end
+    end
+    wait_source_empty();
+    wr_hold[0] = 1;
+    wr_hold[1] = 1;
+    for (int n = 0; n < 240; n++) begin
+      stimulus::put_quad(beat, 0, 6, 4, n % 4, (n / 4) % 4, 4'hF, 1);
+      stimulus::put_quad(beat, 1, 7, 4, n % 4, (n / 4) % 4, 4'hF, 1);
+      beats.push_back(beat);
+    end
+    seen = cycle;
+    while (cycle - last_accept_cycle < 100 || last_accept_cycle < seen) begin
+      @(posedge clk);
+      if (cycle - seen > 5000)
+        break;
+    end
+    if (beats.size() == 0)
+      fail("the stream never stalled behind the held write ports");
+    note($sformatf("flush: stream stalled with %0d beats left, flush requested", beats.size()));
+
+    // The banks' tiles must not be evicted ahead of the fragments still queued for them
+    reg_write(REG_CTRL, CTRL_ENABLE | CTRL_FLUSH);
+    wait_cycles(100);
+    reg_read(REG_CTRL, ctrl);
+    if (!ctrl[1])
+      fail("flush reported done while fragments wait behind held write ports");
+    wr_hold[0] = 0;
+    wr_hold[1] = 0;
+
+    // The stalled beat is taken once the flush ends, so wait for FLUSH alone and check with the next flush
+    for (int polls = 0; polls < 1500; polls++) begin
+      reg_read(REG_CTRL, ctrl);
+      if (!ctrl[1])
+        break;
+    end
+    if (ctrl[1])
+      fail("flush racing queued fragments: FLUSH still reads 1");
+    flush_and_check("flush racing queued fragments");
   endtask
 
   task automatic test_exhaust();
@@ -794,6 +913,8 @@ module oit_tb;
   task automatic test_backpressure();
     int unsigned tiles [$];
     logic [BEAT_W-1:0] beat;
+    int round_tiles [3] = '{4, 1, 4};
+    bit round_held [3] = '{1, 0, 1};
     configure(40'h09_0000_0000, 40'h0A_0000_0000, 32'h00FF_FFFF, 4'd5);
     enable();
     wr_ready_pct[0] = 70;
@@ -835,6 +956,27 @@ module oit_tb;
     flush_and_check("backpressure");
     if (axi_errors_sent < 2)
       fail($sformatf("only %0d error responses were given", axi_errors_sent));
+
+    // Let bank 2 claim all four slots while the AXI readies are held, so that four fill requests queue at once.
+    // The single claim between the two held rounds moves the queue's write position by one.
+    wr_ready_pct[0] = 100;
+    wr_ready_pct[1] = 100;
+    read_latency_min = 4;
+    read_latency_max = 20;
+    foreach (round_tiles[round]) begin
+      note($sformatf("backpressure: %0d tiles of bank 2 missed with the AXI readies %s", round_tiles[round],
+                     round_held[round] ? "held" : "free"));
+      axi_hold = round_held[round];
+      for (int t = 0; t < round_tiles[round]; t++) begin
+        stimulus::put_quad(beat, 0, 4 * t + 2, 0, 0, 0, 4'hF, 1);
+        stimulus::put_quad(beat, 1, 4 * t + 2, 0, 1, 0, 4'hF, 1);
+        beats.push_back(beat);
+      end
+      wait_source_empty();
+      wait_cycles(100);
+      axi_hold = 0;
+      flush_and_check("backpressure fill queue");
+    end
   endtask
 
   task automatic test_core_reset();

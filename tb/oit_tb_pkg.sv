@@ -212,12 +212,27 @@ package oit_tb_pkg;
       return frag;
     endfunction
 
-    // One quad of a tile into half of a beat
+    // One quad of a tile into half of a beat. With shuffle set, the quad's pixels take its four positions in a
+    // random order, which the lane mapping allows because it looks only at the pixel address.
     static function void put_quad(ref logic [BEAT_W-1:0] beat, input int half, input int unsigned tx,
-                                  input int unsigned ty, input int qx, input int qy, input logic [3:0] coverage);
+                                  input int unsigned ty, input int qx, input int qy, input logic [3:0] coverage,
+                                  input bit shuffle = 0);
+      int order [4];
+      int pick;
+      int swap;
       for (int i = 0; i < 4; i++)
-        beat[FRAG_W * (4 * half + i) +: FRAG_W] = make_frag(8 * tx + 2 * qx + (i & 1), 8 * ty + 2 * qy + (i >> 1),
-                                                            coverage[i]);
+        order[i] = i;
+      if (shuffle) begin
+        for (int i = 3; i > 0; i--) begin
+          pick = int'($urandom % (i + 1));
+          swap = order[i];
+          order[i] = order[pick];
+          order[pick] = swap;
+        end
+      end
+      for (int i = 0; i < 4; i++)
+        beat[FRAG_W * (4 * half + order[i]) +: FRAG_W] = make_frag(8 * tx + 2 * qx + (i & 1),
+                                                                     8 * ty + 2 * qy + (i >> 1), coverage[i]);
     endfunction
 
     // One sweep over a 4x4 block of tiles in raster order of quads. Layer 1 or 2 covers only the quads whose
@@ -255,7 +270,7 @@ package oit_tb_pkg;
       end
     endfunction
 
-    // Random quads over a list of tiles
+    // Random quads over a list of tiles, each quad in a random order
     static function void push_random(int count, int unsigned tiles [$], int cover_pct);
       logic [BEAT_W-1:0] beat;
       logic [3:0] coverage;
@@ -265,7 +280,7 @@ package oit_tb_pkg;
           tile = tiles[$urandom % tiles.size()];
           for (int i = 0; i < 4; i++)
             coverage[i] = ($urandom % 100) < cover_pct;
-          put_quad(beat, half, tile & 32'h7FF, tile >> 11, $urandom % 4, $urandom % 4, coverage);
+          put_quad(beat, half, tile & 32'h7FF, tile >> 11, $urandom % 4, $urandom % 4, coverage, 1);
         end
         beats.push_back(beat);
       end
