@@ -50,3 +50,51 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.0]
+
+# Power over the workload's sustained window
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# Register crossing between hclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_reg_crossing.request", "u_control.u_reg_crossing.acknowledge", "u_control.u_reg_crossing.core_ready"]
+reason = "four-phase request and acknowledge toggles, and the core's out-of-reset flag, each through an oit_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_reg_crossing.held_addr", "u_control.u_reg_crossing.held_wdata", "u_control.u_reg_crossing.held_write"]
+reason = "held in the fabric domain from before the request rises until the acknowledge returns; the core loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_reg_crossing.held_rdata"]
+reason = "held in the core domain from before the acknowledge rises until the request falls; the fabric reads it only on the synchronized acknowledge"
+
+# Core reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core reset pin is asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the synchronizer's output clears the port handshake registers and gates frag_ready, the write-port valids and the AXI valids and readies without a clock edge, so that no port takes a transfer in reset; its release is synchronous to clk"
+
+# Fixed AXI attributes
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awlen", "m_axi_arlen", "m_axi_awsize", "m_axi_arsize", "m_axi_awburst", "m_axi_arburst", "m_axi_awcache", "m_axi_arcache", "m_axi_awprot", "m_axi_arprot", "m_axi_wstrb"]
+reason = "every head-tile burst is eight beats of 32 bytes, INCR, normal non-cacheable bufferable, unprivileged secure data, all bytes written"
+
+# Input bits that the function does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "m_axi_bresp[0]", "m_axi_rresp[0]", "frag_data[29]", "frag_data[30]", "frag_data[31]", "frag_data[125]", "frag_data[126]", "frag_data[127]", "frag_data[221]", "frag_data[222]", "frag_data[223]", "frag_data[317]", "frag_data[318]", "frag_data[319]", "frag_data[413]", "frag_data[414]", "frag_data[415]", "frag_data[509]", "frag_data[510]", "frag_data[511]", "frag_data[605]", "frag_data[606]", "frag_data[607]", "frag_data[701]", "frag_data[702]", "frag_data[703]"]
+reason = "htrans[1] alone tells a transfer from IDLE or BUSY, resp[1] alone tells an error, and bits 31 to 29 of each fragment are reserved"
