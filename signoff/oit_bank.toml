@@ -50,3 +50,9 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# The bank takes its reset already synchronized, so it has no synchronizer for test_mode to bypass
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "kept so that the bank's scan ports match the top's scan wiring; nothing in the bank needs it"
