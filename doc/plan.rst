@@ -312,8 +312,9 @@ integrated clock gate with ``scan_en`` as the test enable.
 Floorplan
 ---------
 
-Every figure in this section is an estimate from the planned cell counts and the macro sizes in the kit's
-LEF files. It must be recomputed from the first synthesis.
+The figures in this section come from the first full-size syntheses and the macro sizes in the kit's LEF
+files. The run record "Floorplan" gives the sums behind them, and they must be derived again if the
+netlists change by more than a few percent.
 
 Bank outline
 ~~~~~~~~~~~~
@@ -328,16 +329,19 @@ Bank outline
      - 3,745 um\ :sup:`2`
    * - 2 ``fakeregfile_128x64`` (8.36 x 33.6 um)
      - 562 um\ :sup:`2`
-   * - 50,000 cells at about 0.16 um\ :sup:`2`
-     - 8,000 um\ :sup:`2`
-   * - total at 62% utilization
-     - 19,850 um\ :sup:`2`
+   * - 41,826 cells after the scan swap
+     - 7,153 um\ :sup:`2`
+   * - core at 62% utilization, taps included
+     - 18,588 um\ :sup:`2`
 
-A 166 by 121 um outline (20,086 um\ :sup:`2`) holds this. Each lane's four macros form a cluster on the
-side away from the pins, two facing two across a shared pin channel, so four clusters take about
-4 x (33.4 + 6) = 158 um of the 166 um width. The lane's logic lies between its cluster and the port edge,
-and the fill-queue pair sits beside the tile directory in the middle. Macros are placed R0 or MY only,
-because their pins are on M4 on one vertical edge.
+Each lane's four macros form a cluster on the side away from the pins, two facing two across a shared pin
+channel. The lane's logic lies between its cluster and the port edge, and the fill-queue pair sits beside
+the tile directory in the middle. Macros are placed R0 or MY only, because their pins are on M4 on one
+vertical edge. Every pair width is a whole number of 2.16 um M5 strap pitches. A lane pair is 36.72 um,
+which leaves a 20 um channel, and the fill-queue pair is 32.4 um, so the core is
+4 x 36.72 + 32.4 = 179.28 um wide. The core area then gives 384 rows, or 103.68 um, and a margin of
+1.08 um on each side makes a bank outline of 181.44 by 105.84 um. The bank is kept wide and low, because
+its height comes out of the corridor.
 
 Die and regions
 ~~~~~~~~~~~~~~~
@@ -371,17 +375,19 @@ the tools do not take a rectilinear die, the top is drawn on the box with the no
 
 The top routes on M1 to M7, and M7 is vertical, so top nets cross a bank only vertically. Every horizontal
 top net runs in the hub or the corridor. The corridor height k follows from the nets at its west end,
-which carry the ports of both bank 2 and bank 3. A bank has 1,281 ports. Leaving out the clock and the
-263 nets that both banks can share (fill data, slot and error, the two configuration pulses, ``scan_en``
-and ``test_mode``), the corridor carries about 2 x 1,280 - 263 = 2,297 nets. M2, M4 and M6 give
-27.8 + 20.8 + 15.6 = 64.2 horizontal tracks per um, so at 60% use k = 2,297 / 38.5, or about 60 um.
+which carry the ports of both bank 2 and bank 3. The first top placements put about 2,100 nets there. M2,
+M4 and M6 give 25.6 + 20.8 + 15.6 = 62 horizontal tracks per um, so at 60% use the nets alone need
+2,100 / 37.2 = 56 um. The port registers pulled to the bank pins, the repeaters and the clock trunks need
+more, and a trial with k = 72 um was the first to route. The corridor must therefore be at least 72 um high.
 
-The width of the lower arm is set by two banks and a 12 um channel, 2 x 166 + 12 = 344 um. Its height
-must hold a bank and the corridor, 121 + 60 = 181 um. That gives a = 182 um, a box of 728 by 364 um and
-an L of about 198,700 um\ :sup:`2`. The hub is then 364 by 182 um against about 15,200 um\ :sup:`2` of
-top cells and macros, so it is sized by the banks and keeps room for the crossbar's wiring. The upper
-arm leaves a north strip of 182 - 121 = 61 um. Note that an earlier estimate of 1,700 corridor nets,
-made before the head-tile data ports were added, gave k = 45 um and a = 172 um.
+The width of each arm is set by two banks, their 3.6 um margins and a channel of 10.08 um, within the
+12 um allowed, so 2a = 7.2 + 2 x 181.44 + 10.08 = 380.16 um and a = 190.08 um. The box is 760.32 by
+380.16 um and the L about 216,800 um\ :sup:`2`. The lower arm holds a bank and the corridor, so
+k = 190.08 - 2.16 - 105.84 = 82.08 um, and the upper arm leaves a north strip of the same height. The hub is
+380.16 by 190.08 um against about 19,400 um\ :sup:`2` of top cells and macros, so it is sized by the banks
+and keeps room for the crossbar's wiring. Both channels between side-by-side banks carry a soft placement
+blockage, so that the placer keeps the crossbar's registers and clock trees out of them. Note that a bank
+of five 32.4 um pairs, 165.9 by 116.1 um, gave a = 174.96 um and only k = 56.7 um.
 
 Pins
 ~~~~
@@ -398,17 +404,17 @@ Pins
    * - west, y 0 to a
      - ``frag_*``
      - 770
-     - 182 um
-     - M4 and M6, 12%
+     - 190 um
+     - M4 and M6, 11%
    * - south, x 0 to 2a
      - ``wr0_*``, ``m_axi_*``, ``wr1_*``, then ``clk`` and ``rst_n`` near x = a
      - 1,890
-     - 364 um
+     - 380 um
      - M5 and M7, 14%
    * - north, x 0 to 2a
      - ``ahb_*``, ``hclk``, ``hresetn``, scan ports
      - 120
-     - 364 um
+     - 380 um
      - M5 and M7, 1%
    * - east and notch
      - none
@@ -418,8 +424,8 @@ Pins
    * - bank, south edge
      - every bank port
      - 1,281
-     - 166 um
-     - M3 and M5, 16%
+     - 181 um
+     - M3 and M5, 15%
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -32,21 +32,31 @@ for {set lane 0} {$lane < 4} {incr lane} {
   lappend lanes [lrange $lane_rams [expr {4 * $lane}] [expr {4 * $lane + 3}]]
 }
 
-# Share the core width among five facing pairs, so each pair gets one pin channel. The pair width
-# is a whole number of M5 strap pitches, so that no strap lands on a macro edge, and heights snap
-# to the 0.048 um M4 pitch of the macro pins.
+# Give each lane pair and the fill-queue pair its width from the settings. Pair widths are whole
+# numbers of M5 strap pitches, so that no strap lands on a macro edge, and heights snap to the
+# 0.048 um M4 pitch of the macro pins.
 set macro_width 8.36
-set pair_width [expr {floor(($core_right - $core_left) / 5.0 / $m5_strap_pitch) * $m5_strap_pitch}]
-set channel [expr {$pair_width - 2 * $macro_width}]
-puts "Macro channel [format %.2f $channel] um, pair width [format %.2f $pair_width] um"
+set pair_widths [list $lane_pair_width $lane_pair_width $fill_pair_width $lane_pair_width $lane_pair_width]
+set needed [tcl::mathop::+ {*}$pair_widths]
+if {$needed > $core_right - $core_left + 0.001} {
+  error "five macro pairs need $needed um, the core has [expr {$core_right - $core_left}] um"
+}
+foreach width [lsort -unique $pair_widths] {
+  if {abs($width / $m5_strap_pitch - round($width / $m5_strap_pitch)) > 1e-6} {
+    error "pair width $width um is not a whole number of $m5_strap_pitch um strap pitches"
+  }
+  puts [format "Macro pair %.2f um, channel %.2f um" $width [expr {$width - 2 * $macro_width}]]
+}
 
-# Place a column of macros with its pins facing the channel
+# Place a column of macros with its pins facing the channel. Stacked macros stand two M4 pitches
+# apart, because their M4 shapes break the spacing rule edge to edge.
 proc place_column {insts x top orientation} {
   set y $top
   foreach inst $insts {
     set height [expr {[[$inst getMaster] getHeight] / double([[$inst getBlock] getDbUnitsPerMicron])}]
     set y [expr {floor(($y - $height) / 0.048) * 0.048}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    set y [expr {$y - 0.096}]
   }
 }
 
@@ -54,8 +64,9 @@ proc place_column {insts x top orientation} {
 set groups [list [lindex $lanes 0] [lindex $lanes 1] $fill_rams [lindex $lanes 2] [lindex $lanes 3]]
 set lane_spans {}
 set x $core_left
-foreach group $groups {
+foreach group $groups pair_width $pair_widths {
   set half [expr {[llength $group] / 2}]
+  set channel [expr {$pair_width - 2 * $macro_width}]
   place_column [lrange $group 0 [expr {$half - 1}]] $x $core_top MY
   place_column [lrange $group $half end] [expr {$x + $macro_width + $channel}] $core_top R0
   if {$group ne $fill_rams} {

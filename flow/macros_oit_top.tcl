@@ -71,3 +71,15 @@ foreach inst [$block getInsts] {
       [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
   }
 }
+
+# Block placement softly in the channels between side-by-side banks. The placer filled them with
+# crossbar registers and their gated clock trees, which the router could not get past. Repair
+# buffers may still go there.
+foreach {west east} [list [lindex $banks 0] [lindex $banks 1] [lindex $banks 2] [lindex $banks 3]] {
+  set west_box [$west getBBox]
+  set east_box [$east getBBox]
+  set blockage [odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]
+  $blockage setSoft
+  puts [format "Soft blockage over the channel from %.3f to %.3f um" \
+    [expr {[$west_box xMax] / double($dbu)}] [expr {[$east_box xMin] / double($dbu)}]]
+}

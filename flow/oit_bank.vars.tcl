@@ -5,9 +5,11 @@ set macro_masters {fakeregfile_64x64 fakeregfile_128x64}
 set block_masters {}
 
 # Floorplan
-# The core width holds five facing register-file pairs of 32.4 um and 0.728 um to spare. The height
-# is set by the floorplan stage for the target utilization, counting taps as 0.5% of the core.
-set core_width 163.728
+# The core holds four lane pairs of 17 strap pitches and the fill-queue pair of 15 side by side. The
+# height is set by the floorplan stage for the target utilization, counting taps as 0.5% of the core.
+set lane_pair_width 36.72
+set fill_pair_width 32.4
+set core_width 179.28
 set core_margin 1.08
 set target_utilization 62.0
 set tap_share 0.5
@@ -19,6 +21,7 @@ set pin_layers {M3 M5}
 # Routing
 set signal_layers M2-M6
 set clock_layers M4-M6
+set global_route_adjustments {M2-M6 0.25}
 
 # Power grid
 set m5_strap_pitch 2.16
@@ -27,3 +30,8 @@ set m6_strap_pitch 4.32
 # Placement
 set port_registers {}
 set placement_density 0.70
+
+# Timing repair
+# Hold inside the bank reads 4 to 6 ps worse in flat timing than in the bank alone, so the bank keeps
+# 12 ps in hand where the top keeps 8.
+set hold_margin 12

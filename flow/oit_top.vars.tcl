@@ -7,10 +7,10 @@ set block_masters {oit_bank}
 # Floorplan
 # The die is a 2:1 box of height 2a whose upper-right quarter (x > 2a, y > a) is left out for the
 # color compressor.
-set a 174.96
+set a 190.08
 set core_margin 1.08
 set bank_margin 3.6
-set bank_channel 10.944
+set bank_channel 10.08
 set bank_gap 2.16
 set macro_halo 2.0
 set queue_channel 15.68
@@ -25,8 +25,11 @@ set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 
 # Routing
+# The corridor's horizontal nets need M4 and M6 nearly full, so the top keeps few of their tracks
+# from the global router and more of M2, where the cell pins are.
 set signal_layers M2-M7
 set clock_layers M4-M7
+set global_route_adjustments {M2 0.35 M3 0.2 M4 0.1 M5 0.15 M6 0.1 M7 0.1}
 
 # Power grid
 set m5_strap_pitch 5.4
@@ -39,3 +42,12 @@ set m9_strap_pitch 21.6
 # Block and register prefix pairs whose registers are pulled to the block's pins
 set port_registers {u_bank0 u_port_stage0 u_bank1 u_port_stage1 u_bank2 u_corridor_stage2 u_bank3 u_corridor_stage3}
 set placement_density 0.70
+
+# Clock tree
+# Trunk wires of 340 to 380 um between tree buffers were routed 60% longer than the tree had priced
+# them, around the corridor's west end, and came out about 100 ps late. Tree buffers at most 100 um
+# apart keep the routed tree within the skew bound.
+set clock_buffer_distance 100
+
+# Timing repair
+set hold_margin 8

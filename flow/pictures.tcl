@@ -1,7 +1,8 @@
-# Layout picture of a placed level
+# Layout picture of a level
 
 set design $::env(DESIGN)
 set build $::env(BUILD_DIR)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_place"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 source [file dirname [info script]]/$design.vars.tcl
 
@@ -16,9 +17,12 @@ foreach macro $macro_masters {
 foreach block $block_masters {
   read_lef $build/../$block/$block.lef
 }
-read_def $build/3_place.def
+read_def $build/$stage.def
 
-# Draw macros, pins and the placement density without the supply grid. The density map keeps the
-# picture small where single cells would be lost at this width.
-save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {{Heat Maps/Placement Density} true} $::env(IMAGE)
+# Draw macros, pins and either the placement density or the signal wires, without the supply grid.
+# The density map keeps a placed level readable where single cells would be lost at this width.
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+if {$stage eq "3_place"} {
+  lappend options -display_option {{Heat Maps/Placement Density} true}
+}
+save_image -width 640 {*}$options $::env(IMAGE)

@@ -84,6 +84,11 @@ if {[llength $buffers]} {
 # Stitch the scan chains by location
 source [file dirname [info script]]/scan_stitch.tcl
 
+# Load the repair settings of the tool include
+if {[info exists ::env(REPAIR_HOOK)]} {
+  source $::env(REPAIR_HOOK)
+}
+
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R

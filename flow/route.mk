@@ -36,3 +36,9 @@ finish-top: build/oit_top/final.gds
 .PHONY: cts-bank route-bank finish-bank cts-top route-top finish-top
 
 .PRECIOUS: build/%/4_cts.odb build/%/5_route.odb build/%/6_final.odb
+
+# Draw the routed levels into runs/
+runs/%_route.png: build/%/final.def flow/pictures.tcl
+	DESIGN=$* BUILD_DIR=build/$* STAGE=final IMAGE=$@ $(DRAW) flow/pictures.tcl
+
+pictures: runs/oit_bank_route.png runs/oit_top_route.png

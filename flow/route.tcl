@@ -8,14 +8,8 @@ source [file dirname [info script]]/timing.tcl
 set_propagated_clock [all_clocks]
 define_corner_scenes
 
-# Keep part of each layer's tracks for the detailed router. The top's corridor needs M4 and M6
-# nearly full, so the top keeps little on the upper layers and more on M2, where the pins are.
-if {$design eq "oit_top"} {
-  set adjustments {M2 0.35 M3 0.2 M4 0.1 M5 0.15 M6 0.1 M7 0.1}
-} else {
-  set adjustments [list $signal_layers 0.25]
-}
-foreach {layers adjustment} $adjustments {
+# Keep part of each layer's tracks for the detailed router
+foreach {layers adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 
@@ -23,13 +17,18 @@ foreach {layers adjustment} $adjustments {
 puts "Routing globally"
 global_route -guide_file $build/5_route.guide -congestion_report_file $build/5_congestion.rpt -verbose
 
+# Load the repair settings of the tool include
+if {[info exists ::env(REPAIR_HOOK)]} {
+  source $::env(REPAIR_HOOK)
+}
+
 # Repair slew, setup and hold on the global routes, and route what the repairs changed
 puts "Repairing timing on the global routes"
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -guide_file $build/5_route.guide -congestion_report_file $build/5_congestion.rpt
 check_placement

@@ -17,49 +17,51 @@ cells, taps and register files over the core area. The standard-cell area is
 taken after the scan swap, which replaces every ``DFFHQNx1`` (0.292 um2) by
 an ``SDFHx1`` (0.365 um2).
 
-The core width is set by the register files. Each lane's four register files
-form a 2 x 2 cluster whose two columns face each other across a pin channel,
-and the fill-queue pair is built the same way. The five facing pairs stand
-back to back along the north edge of the core, so that the core width is
-five pair widths. A pair width of 32.4 um is 15 pitches of the M5 straps
-(2.16 um), so that every register file sees the straps at the same place and
-no strap lands on a macro edge. It leaves a channel of
-32.4 - 2 x 8.36 = 15.68 um, which holds the read and write logic and the hold
-buffers of about 300 register-file inputs (about five buffers an input). The
-core is therefore 163.728 um wide (3,032 sites, 0.728 um to spare).
+The core width is set by the register files and by the corridor of the top.
+Each lane's four register files form a 2 x 2 cluster whose two columns face
+each other across a pin channel, and the fill-queue pair is built the same
+way. The five facing pairs stand side by side along the north edge of the
+core. Every pair width is a whole number of M5 strap pitches (2.16 um), so
+that every register file sees the straps at the same place and no strap lands
+on a macro edge. A lane pair is 17 pitches (36.72 um), which leaves a channel
+of 36.72 - 2 x 8.36 = 20.0 um for the read and write logic and the hold
+buffers of about 300 register-file inputs. The fill-queue pair keeps 15
+pitches (32.4 um) and a 15.68 um channel. The core is therefore
+4 x 36.72 + 32.4 = 179.28 um wide (3,320 sites).
 
 The core height follows from the netlist. The floorplan stage adds up the
 cells after the scan swap and the register files, divides by 61.5% (62% less
 0.5% for taps and end caps) and by the core width, and rounds to an even
 number of 0.27 um rows. A margin of 1.08 um on each side makes the die. The
-table gives the figures for the netlist of runs B3 and T7 in the record
+table gives the figures for the netlist of runs B4 and T8 in the record
 "First placements".
 
 ============================================  ==============
 Item                                          Area (um2)
 ============================================  ==============
-Logic cells, 27,939                           2,281
-Flops after the scan swap, 13,251             4,830
-16 ``fakeregfile_64x64`` (8.36 x 28.0 um)     3,746
+Logic cells, 28,584                           2,326
+Flops after the scan swap, 13,242             4,827
+16 ``fakeregfile_64x64`` (8.36 x 28.0 um)     3,745
 2 ``fakeregfile_128x64`` (8.36 x 33.6 um)     562
-Cells and register files                      11,418
-Core area at 61.5%                            18,566
-Taps and end caps, 3,228                      94
+Cells and register files                      11,460
+Core area at 61.5%                            18,635
+Taps and end caps, 3,134                      91
 ============================================  ==============
 
 =================  ======================
 Dimension          Value
 =================  ======================
-Core               163.728 x 113.400 um (420 rows)
-Die                165.888 x 115.560 um
-Utilization        62.0%
-Pair width         32.400 um
-Pin channel        15.680 um
-Lane cluster       2 x 2 register files, 56 um tall
+Core               179.28 x 103.68 um (384 rows)
+Die                181.44 x 105.84 um
+Utilization        62.1%
+Lane pair          36.72 um, 20.00 um channel
+Fill-queue pair    32.40 um, 15.68 um channel
+Lane cluster       2 x 2 register files, 56.1 um tall
 =================  ======================
 
-The bank can grow to 464 rows (a core of 125.28 um, about 12,600 um2 of cells
-and register files) before the corridor of the top drops below 45 um.
+Each added pair of rows costs the corridor 0.54 um. The bank can grow to 420
+rows (a core of 113.4 um, about 12,500 um2 of cells and register files)
+before the corridor drops to the 72 um that the top needs.
 
 Bank layout
 -----------
@@ -73,6 +75,11 @@ that each lane's four files stand together. The fill-queue pair stands in the
 middle of the bank, and because it is only 33.6 um tall, the tile directory
 can be placed below it.
 
+The two register files of a column stand at least 0.096 um (two M4 pitches)
+apart. Edge to edge, their M4 shapes would stand 32 nm apart and break the
+M4 spacing rule. The snap of each file to the 0.048 um M4 grid makes the gap
+0.128 um.
+
 Every bank port is on the south edge, on M3 and M5. One master then serves
 all four copies, because the top places banks 2 and 3 mirrored about the x
 axis. The ports of lane l (``lane_valid[l]``, ``lane_credit[l]`` and
@@ -82,8 +89,9 @@ of the middle of the edge.
 
 The bank grid has rails on M1 and M2, M5 straps every 2.16 um and M6 straps
 every 4.32 um. The M5 straps cross the register files and drop onto their M4
-supply pins. The M6 straps are the bank's supply pins, which the top feeds
-from M7.
+supply pins. They end at the core, because the M5 pins on the south edge lie
+on the same tracks. The M6 straps run to the die edge and are the bank's
+supply pins, which the top feeds from M7.
 
 Top outline
 -----------
@@ -95,33 +103,62 @@ construction, and the pin placer leaves its two edges empty.
 
 Two banks and their channel fill each arm:
 
-  2a = 2 x 3.6 (margins) + 2 x 165.888 (banks) + 10.944 (channel) = 349.92 um
+  2a = 2 x 3.6 (margins) + 2 x 181.44 (banks) + 10.08 (channel) = 380.16 um
 
-so a = 174.96 um, which is also 81 steps of 2.16 um. Bank x positions are
+so a = 190.08 um, which is also 88 steps of 2.16 um. Bank x positions are
 multiples of 0.144 um, so that the bank pins stay on the top's M3 and M5
-tracks. The channels between ``u_bank0`` and ``u_bank1`` and between
-``u_bank2`` and ``u_bank3`` are 10.944 um, within the 12 um allowed.
+tracks, and a stays on the 0.27 um rows. The channels between ``u_bank0`` and
+``u_bank1`` and between ``u_bank2`` and ``u_bank3`` are 10.08 um, within the
+12 um allowed.
 
-The corridor above banks 2 and 3 must carry about 1,700 nets at its west end.
-M2, M4 and M6 give about 62 horizontal tracks per um, so at 60% of the tracks
-the corridor needs 1,700 / 37 = 46 um. With the bank above it comes out at
+The corridor above banks 2 and 3 carries about 2,100 nets at its west end.
+M2, M4 and M6 give 25.6 + 20.8 + 15.6 = 62 horizontal tracks per um, so at
+60% of the tracks these nets alone need 2,100 / 37.2 = 56 um. The pulled port
+registers take another 6 um along the bank edge, and the clock trunks and
+repeaters need room too. A trial with a 72.4 um corridor routed with no
+router violation, so 72 um is the least that the floorplan check accepts.
+With the bank above it the corridor comes out at
 
-  k = a - 2.16 (bottom margin) - 115.56 (bank) = 57.24 um
+  k = a - 2.16 (bottom margin) - 105.84 (bank) = 82.08 um
 
 The north strip above banks 0 and 1 has the same height.
+
+The bank's aspect ratio sets k. With the channel c, k = W + c / 2 + 1.44 - H
+for a bank die of W by H, so at a fixed core area a wider, lower bank widens
+the corridor and the whole die. The choices of whole strap pitches compare as
+follows, each at 62% utilization and a channel near 10 um:
+
+=========================  ==============  ========  ==========  =============
+Lane and fill-queue pairs  Bank die (um)   a (um)    k (um)      Box (um2)
+=========================  ==============  ========  ==========  =============
+15 and 15 pitches          165.89 x 116.1  174.96    56.7        244,900
+16 and 16 pitches          174.96 x 110.2  183.60    71.3        269,700
+17 and 15 pitches          181.44 x 105.8  190.08    82.1        289,000
+17 and 17 pitches          185.76 x 103.7  194.40    88.6        302,300
+=========================  ==============  ========  ==========  =============
+
+The third row is built. It gives the corridor about 10 um more than the
+trial that routed, and every lane channel grows to 20 um. A larger a also
+lengthens the hops across the hub, which is why the last row was not taken.
 
 =====================  =========================================  ===========
 Region or instance     Place (um)                                 Orientation
 =====================  =========================================  ===========
-Hub                    x 0 to 349.92, y 0 to 174.96
-``u_bank0``            (3.600, 177.120)                           R0
-``u_bank1``            (180.432, 177.120)                         R0
-``u_bank2``            (353.520, 2.160)                           MX
-``u_bank3``            (530.352, 2.160)                           MX
-Corridor               x 349.92 to 699.84, y 117.72 to 174.96
-North strip            x 0 to 349.92, y 292.68 to 349.92
-Write-out queue        x 11.88 to 335.88, y 21.6 to 55.2          MY, R0
+Hub                    x 0 to 380.16, y 0 to 190.08
+``u_bank0``            (3.600, 192.240)                           R0
+``u_bank1``            (195.120, 192.240)                         R0
+``u_bank2``            (383.760, 2.160)                           MX
+``u_bank3``            (575.280, 2.160)                           MX
+Corridor               x 380.16 to 760.32, y 108.0 to 190.08
+North strip            x 0 to 380.16, y 298.08 to 380.16
+Channels               x 185.04 to 195.12 and 565.20 to 575.28     soft blockage
+Write-out queue        x 28.08 to 352.08, y 21.6 to 55.2          MY, R0
 =====================  =========================================  ===========
+
+Both channels between side-by-side banks lie under a soft placement
+blockage, so the placer leaves them empty and only repair buffers go there.
+Without it the placer filled them with crossbar registers and their gated
+clock trees, and global routing failed there.
 
 The 20 ``fakeregfile_128x64`` of the write-out queue are lined up along the
 south side of the hub as ten facing pairs, sorted by name, so that queue
@@ -184,5 +221,9 @@ Views            Bank abstract LEF and one Liberty view per corner,
 ===============  =======================================================
 
 ``make check-floorplan`` holds both placed levels, and the bank's starting
-utilization, to the floorplan and scan targets above. ``make pictures``
-draws ``runs/oit_bank_place.png`` and ``runs/oit_top_place.png``.
+utilization, to the floorplan and scan targets above. Among them are the
+72 um corridor, the 12 um channels and their blockages, the gaps between
+stacked register files and the ends of the bank's M5 straps. ``make
+pictures`` draws ``runs/oit_bank_place.png`` and ``runs/oit_top_place.png``,
+and the routed levels as ``runs/oit_bank_route.png`` and
+``runs/oit_top_route.png``.

@@ -25,13 +25,18 @@ T4     top     89,400            registers pulled to the banks   -418.8    -1,66
 T5     top     89,400            T4, no hold buffers in repair   +26.0     0
 T6     top     90,395            T5                              -95.5     -3,025
 T7     top     90,395            T6, density 0.7                 +34.6     0
+B4     bank    41,844            wide, low bank (181.44 um)      +66.4     0
+T8     top     84,879            a = 190.08 um, channels         +40.9     0
+                                 blocked
 =====  ======  ================  ==============================  ========  ===========
 
-B3 and T7 are the state of ``make place-bank place-top``. The bank then
-stands at 62.0% utilization after the grid stage and 65% after repair, and
-the top at 43% of its core. SLVT cells are 7.4% of the bank's cells and
-16.6% of the top's. On 4 threads the bank places in 11 s (0.7 GB) and the
-top in 51 s (1.7 GB). ``make check-floorplan`` passes on both levels.
+B4 and T8 are the state of ``make place-bank place-top``, on the floorplan of
+the record "Floorplan", with the M5 straps of the bank ending at the core,
+0.096 um between stacked register files, soft blockages over the channels
+between banks, and the repair settings of the tool include loaded before
+every repair. The bank then stands at 62.1% utilization after the grid stage
+and 64.8% after repair. On 4 threads the bank places in 11 s (0.7 GB) and the
+top in 75 s (1.7 GB). ``make check-floorplan`` passes on both levels.
 
 Bank reset fanout
 -----------------

@@ -21,10 +21,12 @@ if {$design eq "oit_bank"} {
     list south 0 [lindex $die_box 2] {M3 M5}
   }
 
-  # Lane clusters away from the pins, pins facing a channel, fill queue in the middle
+  # Lane clusters against the north edge, pins facing a channel, fill queue in the middle, stacked
+  # register files apart, M5 straps inside the core
   proc level_checks {} {
-    global rams die_box
+    global rams die_box block
     lassign $die_box x0 y0 width height
+    lassign [microns [$block getCoreArea]] core_left core_bottom core_right core_top
     set lanes [lmap inst $rams { if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue; set inst }]
     set fill [lmap inst $rams { if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue; set inst }]
     check macro_count [expr {[llength $lanes] == 16 && [llength $fill] == 2}] "([llength $lanes] lane and [llength $fill] fill-queue register files)"
@@ -39,13 +41,41 @@ if {$design eq "oit_bank"} {
       }
       set channel [expr {[tcl::mathfunc::min {*}[lmap box $east { lindex $box 0 }]] - [tcl::mathfunc::max {*}[lmap box $west { lindex $box 2 }]]}]
       set bottom [tcl::mathfunc::min {*}[lmap box [concat $west $east] { lindex $box 1 }]]
-      if {$channel < 5.0 || $bottom < $height / 2} {
-        lappend faults [format "%s: channel %.2f um, bottom at %.2f um" [[lindex $group 0] getName] $channel $bottom]
+      set top [tcl::mathfunc::max {*}[lmap box [concat $west $east] { lindex $box 3 }]]
+      if {$channel < 5.0 || $top < $core_top - 0.3 || $bottom < 0.4 * $height} {
+        lappend faults [format "%s: channel %.2f um, from %.2f to %.2f um" [[lindex $group 0] getName] $channel $bottom $top]
       }
     }
-    check lane_clusters [expr {[llength $faults] == 0}] "([llength $groups] facing pairs in the north half $faults)"
+    check lane_clusters [expr {[llength $faults] == 0}] "([llength $groups] facing pairs against the north edge $faults)"
     set middle [expr {([lindex [microns [[lindex $fill 0] getBBox]] 0] + [lindex [microns [[lindex $fill end] getBBox]] 2]) / 2}]
     check fill_queue_middle [expr {abs($middle - $width / 2) < 0.1 * $width}] [format "(centre at %.1f um of %.1f um)" $middle $width]
+
+    # Stacked register files need two M4 pitches between them
+    set boxes [lmap inst $rams { microns [$inst getBBox] }]
+    set closest Inf
+    foreach lower $boxes {
+      foreach upper $boxes {
+        if {abs([lindex $lower 0] - [lindex $upper 0]) > 1e-3 || [lindex $upper 1] <= [lindex $lower 1]} continue
+        set closest [expr {min($closest, [lindex $upper 1] - [lindex $lower 3])}]
+      }
+    }
+    check macro_gaps [expr {$closest >= 0.096 - 1e-3}] [format "(closest stacked register files %.3f um apart, at least 0.096)" $closest]
+
+    # M5 straps stop at the core, clear of the M5 pins on the south edge. They may reach 0.1 um past
+    # it to cover the lowest rail.
+    set outside 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} continue
+      foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+          if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+          if {[lindex [microns $wire] 1] < $core_bottom - 0.1} {
+            incr outside
+          }
+        }
+      }
+    }
+    check strap_ends [expr {$outside == 0}] "($outside M5 straps reach below the core)"
   }
 }
 
@@ -99,9 +129,25 @@ if {$design eq "oit_top"} {
     set lower [expr {[lindex $boxes 2 0] >= 2 * $a && [lindex $boxes 3 0] >= 2 * $a && [lindex $boxes 2 3] < $a && [lindex $boxes 3 3] < $a}]
     check bank_places [expr {$upper && $lower && $orients eq {R0 R0 MX MX}}] "(orientations $orients)"
     set channels [list [expr {[lindex $boxes 1 0] - [lindex $boxes 0 2]}] [expr {[lindex $boxes 3 0] - [lindex $boxes 2 2]}]]
-    check bank_channels [expr {[tcl::mathfunc::max {*}$channels] <= 12.0 && [tcl::mathfunc::min {*}$channels] >= 0}] "($channels um)"
+    check bank_channels [expr {[tcl::mathfunc::max {*}$channels] <= 12.0 && [tcl::mathfunc::min {*}$channels] >= 0}] [format "(%.3f and %.3f um, at most 12)" {*}$channels]
     set corridor [expr {$a - max([lindex $boxes 2 3], [lindex $boxes 3 3])}]
-    check corridor [expr {$corridor >= 45.0}] [format "(%.2f um)" $corridor]
+    check corridor [expr {$corridor >= 72.0}] [format "(%.2f um, at least 72)" $corridor]
+
+    # Each channel between side-by-side banks lies under a soft placement blockage
+    set open_channels 0
+    foreach {west east} {0 1 2 3} {
+      set channel [list [lindex $boxes $west 2] [lindex $boxes $west 1] [lindex $boxes $east 0] [lindex $boxes $west 3]]
+      set covered 0
+      foreach blockage [$block getBlockages] {
+        lassign [microns [$blockage getBBox]] x0 y0 x1 y1
+        if {[$blockage isSoft] && $x0 <= [lindex $channel 0] + 1e-3 && $y0 <= [lindex $channel 1] + 1e-3 \
+            && $x1 >= [lindex $channel 2] - 1e-3 && $y1 >= [lindex $channel 3] - 1e-3} {
+          set covered 1
+        }
+      }
+      incr open_channels [expr {!$covered}]
+    }
+    check channel_blockages [expr {$open_channels == 0}] "($open_channels of 2 channels without a soft blockage)"
     set abstract_layers {}
     set master [[lindex $banks 0] getMaster]
     foreach mterm [$master getMTerms] {
