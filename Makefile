@@ -22,6 +22,7 @@ help:
 	@echo "make unit       unit testbenches"
 	@echo "make synth      synthesis of both levels"
 	@echo "make place      floorplan and placement of both levels"
+	@echo "make route      clock trees, routing, fill, GDS and the bank's views"
 	@echo "make equiv      equivalence of the synthesized and placed netlists with the RTL"
 	@echo "make early      sign-off of constraints on the placed levels"
 	@echo "make model      protocol models (outside CI)"
@@ -34,6 +35,13 @@ synth: synth-bank synth-top
 
 place: place-bank place-top
 
+route: finish-bank finish-top
+
+# Check the routed levels: macros, supplies, routing and slack
+signoff-routed: finish-bank finish-top
+	signoff run signoff/oit_bank.toml --only macros,grid,routing,slack --out build/signoff/routed_bank
+	signoff run signoff/oit_top.toml --only macros,grid,routing,slack --out build/signoff/routed_top
+
 # Check constraints and taps on the placed levels
 early: build/oit_bank/3_place.def build/oit_top/3_place.def
 	signoff run signoff/oit_bank.toml --early build/oit_bank/3_place.def --out build/signoff/early_bank
@@ -44,9 +52,9 @@ signoff-front:
 	signoff run signoff/oit_bank.toml --only lock,design,bench,coverage,mutants --out build/signoff/front_bank
 	signoff run signoff/oit_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/front_top
 
-ci: signoff-front unit place check-floorplan checks equiv early
+ci: signoff-front unit route check-floorplan checks equiv early signoff-routed
 
 clean:
 	rm -rf build/*
 
-.PHONY: help unit synth place early signoff-front ci clean
+.PHONY: help unit synth place route early signoff-front signoff-routed ci clean

@@ -21,8 +21,12 @@ foreach clock [all_clocks] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] in $macro_masters} {
+      set pins {}
+      if {[dict exists $macro_clocks $inst pins]} {
+        set pins [dict get $macro_clocks $inst pins]
+      }
       dict set macro_clocks $inst root [$net getName]
-      dict lappend macro_clocks $inst pins [$iterm getMTerm]
+      dict set macro_clocks $inst pins [linsert $pins end [$iterm getMTerm]]
       $iterm disconnect
     }
   }
@@ -30,12 +34,17 @@ foreach clock [all_clocks] {
 puts "Took the clock pins of [dict size $macro_clocks] register files off the tree"
 
 # Build the tree with the options of the tool include (CTS_ARGS), which bound its skew to 30 ps
-# and aim its register clock slew at 50 ps at the slow corner
+# and aim its register clock slew at 50 ps at the slow corner, and with the level's longest wire
+# between tree buffers
 puts "Building the clock tree"
 if {![info exists ::env(CTS_ARGS)]} {
   error "CTS_ARGS is not set, so the tree would have no bound on skew"
 }
-clock_tree_synthesis {*}$::env(CTS_ARGS)
+set tree_options $::env(CTS_ARGS)
+if {[info exists clock_buffer_distance]} {
+  lappend tree_options -distance_between_buffers $clock_buffer_distance
+}
+clock_tree_synthesis {*}$tree_options
 
 # Give each register file a buffer of the leaf size beside a nearby leaf buffer of the same clock,
 # fed from the same net, so that it sees a leaf's delay without its 50 fF slowing down a leaf of
@@ -101,6 +110,26 @@ dict for {macro clocking} $macro_clocks {
     -location [list [expr {double($leaf_x) / $dbu}] [expr {double($leaf_y) / $dbu}]] -buffer_name clkbuf_macro
   puts [format "%s beside %s, %.1f um away" [$macro getName] [$nearest getName] \
     [expr {double(abs($leaf_x - $x) + abs($leaf_y - $y)) / $dbu}]]
+
+  # Keep both clock pins of the register file on the new buffer's net
+  set buffered [[lindex $pins 0] getNet]
+  foreach iterm [lrange $pins 1 end] {
+    if {[$iterm getNet] ne $buffered} {
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $buffered
+    }
+  }
+}
+
+# Check that every register-file clock pin is back on a clock net
+dict for {macro clocking} $macro_clocks {
+  foreach mterm [dict get $clocking pins] {
+    if {[[$macro findITerm [$mterm getName]] getNet] eq "NULL"} {
+      error "[$macro getName]/[$mterm getName] has no clock after the tree"
+    }
+  }
 }
 detailed_placement
 
@@ -110,13 +139,16 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# Repair setup, then hold at every scene
+# Load the repair settings of the tool include
+if {[info exists ::env(REPAIR_HOOK)]} {
+  source $::env(REPAIR_HOOK)
+}
+
+# Repair setup, then hold at every scene with the level's margin
 puts "Repairing timing after the tree"
 repair_design
 repair_timing -setup
-
-# Keep 8 ps of hold in hand, which flat timing of the levels takes back
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

@@ -9,7 +9,7 @@ EQUIV_CLOCKS_oit_top = clk hclk
 EQUIV_BOXES_oit_top = oit_bank
 
 # Take the last stage that the flow reaches, and the levels from another run folder if given
-EQUIV_STAGE ?= 3_place
+EQUIV_STAGE ?= 6_final
 EQUIV_RUN_DIR ?= build
 
 # Write the netlist of a placed or routed level

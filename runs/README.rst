@@ -31,9 +31,9 @@ the run did not measure the figure.
      - --
      - --
      - bank 10,364, top 19,615
-   * - B1
+   * - P-B1
      - bank
-     - placement
+     - placement B1
      - placement
      - -137.7
      - -156,087
@@ -41,9 +41,9 @@ the run did not measure the figure.
      - --
      - --
      - --
-   * - B2
+   * - P-B2
      - bank
-     - placement
+     - placement B2
      - placement
      - +56.5
      - 0
@@ -51,9 +51,9 @@ the run did not measure the figure.
      - --
      - --
      - --
-   * - B3
+   * - P-B3
      - bank
-     - placement
+     - placement B3
      - placement
      - +73.8
      - 0
@@ -61,9 +61,9 @@ the run did not measure the figure.
      - --
      - --
      - --
-   * - T1 to T6
+   * - P-T1 to P-T6
      - top
-     - placement
+     - placement T1 to T6
      - placement
      - -418.8 to +26.0
      - --
@@ -71,9 +71,9 @@ the run did not measure the figure.
      - --
      - --
      - --
-   * - T7
+   * - P-T7
      - top
-     - placement
+     - placement T7
      - placement
      - +34.6
      - 0
@@ -81,9 +81,29 @@ the run did not measure the figure.
      - --
      - --
      - --
+   * - P-B4
+     - bank
+     - placement B4
+     - placement
+     - +66.4
+     - 0
+     - --
+     - --
+     - --
+     - --
+   * - P-T8
+     - top
+     - placement T8
+     - placement
+     - +40.9
+     - 0
+     - --
+     - --
+     - --
+     - --
    * - R-B1
      - bank
-     - route
+     - route B1
      - detailed route
      - +22.1
      - 0
@@ -93,7 +113,7 @@ the run did not measure the figure.
      - --
    * - R-B2
      - bank
-     - route
+     - route B2
      - detailed route
      - +23.9
      - 0
@@ -103,17 +123,17 @@ the run did not measure the figure.
      - --
    * - R-B3
      - bank
-     - route
+     - route B3
      - final, GDS
      - +33.3
      - 0
      - +9.0
      - 0
      - 0
-     - 12,123
+     - --
    * - R-T1
      - top
-     - route
+     - route T1
      - global route, stopped
      - -136.5
      - -1,791
@@ -123,7 +143,7 @@ the run did not measure the figure.
      - --
    * - R-T2
      - top
-     - route
+     - route T2
      - global route, failed
      - -113.6
      - -1,321
@@ -131,3 +151,67 @@ the run did not measure the figure.
      - 9,000
      - --
      - --
+   * - R-T3
+     - top
+     - route T3 (illegal trial)
+     - final
+     - -193.9
+     - -5,222
+     - +3.2
+     - 431
+     - 0
+     - --
+   * - R-B4
+     - bank
+     - route B4
+     - final, GDS
+     - +71.8
+     - 0
+     - +10.1
+     - 51
+     - 0
+     - 12,172
+   * - R-T4
+     - top
+     - route T4
+     - detailed route
+     - -155.1
+     - -92,717
+     - -6.1
+     - 161
+     - 0
+     - --
+   * - R-T5
+     - top
+     - route T5
+     - final, GDS
+     - -8.0
+     - -47.0
+     - -0.6
+     - 153
+     - 0
+     - 103,854 with the banks
+   * - R-B5
+     - bank
+     - route B5
+     - final, GDS
+     - +71.7
+     - 0
+     - +11.1
+     - 67
+     - 0
+     - --
+   * - R-T6
+     - top
+     - route T6
+     - final, GDS
+     - -104.5
+     - -15,482
+     - -6.9
+     - 176
+     - 0
+     - --
+
+Overflow counts tracks over the global router's adjusted capacity; from R-B4 and R-T4 on, every such edge
+still has free tracks. The records are ``first_synthesis.rst``, ``placement.rst``, ``route.rst`` and, for
+the testbench, ``mutants.rst``.

@@ -40,6 +40,9 @@ T4     top     placed against B4, a = 190.08 um,    routed    -155.1    -92,717 
                10.08 um channels blocked
 T5     top     T4, tree buffers at most 100 um      final     -8.0      -47.0     +17.9     -0.6      153         0
                apart
+B5     bank    B4, write clocks of the register     final     +71.7     0         +28.6     +11.1     67          0
+               files kept on the tree
+T6     top     T5, placed against B5                final     -104.5    -15,482   -2.5      -6.9      176         0
 =====  ======  ===================================  ========  ========  ========  ========  ========  ==========  =====
 
 T1 and T2 show the slacks after the tree, on placement wires, because neither
@@ -50,6 +53,28 @@ on the global routes, as the global router reports them. From B4 and T4 on,
 every such edge still has free tracks. T1 was stopped, still over 44,000,
 after three minutes. T2 passes the first global route with every edge inside
 its real capacity, and fails the incremental route after repair.
+
+Register-file write clocks
+--------------------------
+
+The structure check of sign-off, and before it the equivalence proof of the routed bank, found the write
+clock (``wclk``) of all 18 register files in the bank and all 20 in the top unconnected after the clock tree
+stage. The stage collected the clock pins of each register file in a Tcl dictionary with ``dict lappend``
+beside a nested ``dict set``, so only the last pin of each file (``rclk``) was kept and hung back on the
+tree. B5 and T6 collect both pins, hang both on the same buffer, and stop the stage with an error if any
+register-file clock pin is left without a net. The bank's timing is unchanged (+71.7 ps at SS, +11.1 ps hold
+at FF). The top came out 97 ps worse than T5, on paths from the crossbar's lane-port registers to the port
+stage next to ``u_bank1``::
+
+     1   33.3  277.5  158.8 1246.9 ^ _116813_/Y (AND5x2_ASAP7_75t_R)
+     1    0.6   37.1  199.0 1445.8 ^ hold141441/Y (HB3xp67_ASAP7_75t_R)
+                            -104.5   slack (VIOLATED)
+
+The capture register's clock arrives 42 ps before the launch's (514 against 556 ps), so hold repair put a
+199 ps hold cell on a path that setup needs, behind a gate driving 33 fF of wire. The next run must keep the
+port-stage registers and their launching crossbar registers on one branch of the tree, or bar the slow hold
+cells from paths with little setup slack. T5's -8.0 ps shows that the top is close, but T6 is what the
+scripts now give.
 
 Present state
 -------------

@@ -2,7 +2,7 @@
 
 CHECK_BUILD ?= build/scan
 CHECK_LAYOUT ?= build
-CHECK_STAGE ?= 3_place
+CHECK_STAGE ?= 6_final
 
 CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
   asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \

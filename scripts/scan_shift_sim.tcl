@@ -45,10 +45,10 @@ proc chain_loads {net {inversions 0}} {
       lappend loads [list $inst $inversions]
     } elseif {[[$inst getMaster] isBlock] && [string match {scan_in*} $pin]} {
       lappend loads [list $iterm $inversions]
-    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
-        lappend loads {*}[chain_loads $output [expr {$inversions + [string match INV* $master]}]]
+        lappend loads {*}[chain_loads $output [expr {$inversions + [regexp {^(INV|CKINV)} $master]}]]
       }
     }
   }
