@@ -39,8 +39,8 @@ route: finish-bank finish-top
 
 # Check the routed levels: macros, supplies, routing and slack
 signoff-routed: finish-bank finish-top
-	signoff run signoff/oit_bank.toml --only macros,grid,routing,slack --out build/signoff/routed_bank
-	signoff run signoff/oit_top.toml --only macros,grid,routing,slack --out build/signoff/routed_top
+	signoff run signoff/oit_bank.toml --only macros,grid,routing,slack -j 4 --out build/signoff/routed_bank
+	signoff run signoff/oit_top.toml --only macros,grid,routing,slack -j 4 --out build/signoff/routed_top
 
 # Check constraints and taps on the placed levels
 early: build/oit_bank/3_place.def build/oit_top/3_place.def
