@@ -40,7 +40,8 @@ Review of the plan
        one index and one node a cycle, so a lane reuses an index or drops a node whose index is already
        a head.
      - high
-     - A full bit per entry marks the spill at issue. The spill issues only with the lane's next index
+     - A two-bit count per entry, in flops and updated at issue, marks the spill at issue (the second
+       review showed that one full bit is not enough). The spill issues only with the lane's next index
        loaded and room in the node buffer, otherwise the lane input stalls.
      - same_pixel, backpressure
    * - 4
