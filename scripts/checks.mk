@@ -90,3 +90,26 @@ slvt-check-bad:
 
 .PHONY: checks scan-check scan-check-bank scan-check-top scan-check-bad four-state-check \
   four-state-check-bank four-state-check-top four-state-check-bad slvt-check slvt-check-bad
+
+# Time the top with its four banks flat, in each mode at both corners
+FLAT_BUILD ?= build/flat
+FLAT_LAYOUT ?= build
+FLAT_THREADS ?= 2
+
+flat-timing:
+	mkdir -p $(FLAT_BUILD)
+	rm -f $(FLAT_BUILD)/*.summary
+	failed=0; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    SIGNOFF_MODE=$$mode CORNER=$$corner LAYOUT=$(FLAT_LAYOUT) SDC=constraints/oit_top.sdc OUT=$(FLAT_BUILD) \
+	      THREADS=$(FLAT_THREADS) $(PLACE_ROUTE) scripts/flat_timing.tcl 2>&1 \
+	      | tee $(FLAT_BUILD)/$${mode}_$$corner.log | grep --line-buffered '^flat_timing: \|ERROR\|^Error' \
+	      || failed=1; \
+	  done; \
+	done; \
+	echo "flat_timing: mode, corner, setup WNS and TNS, hold WNS and TNS (ps)"; \
+	cat $(FLAT_BUILD)/*.summary 2>/dev/null || true; \
+	exit $$failed
+
+.PHONY: flat-timing
