@@ -64,7 +64,17 @@ module oit_axi_queue #(
   assign full = count[DEPTH_W];
 
   // Overflow and underflow
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && full && !pop));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && empty));
+`ifndef SYNTHESIS
+  // Simulation checks start once the reset has been applied at a clock edge, because a simulation may
+  // start every register at a random value
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b1)
+      checks_on <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(push && full && !pop));
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(pop && empty));
+`endif
 
 endmodule

@@ -141,9 +141,19 @@ module oit_bank_input
   assign busy = head_valid || !queue_empty;
 
   // The top never sends beyond its credits
+`ifndef SYNTHESIS
+  // Simulation checks start once the reset has been applied at a clock edge, because a simulation may
+  // start every register at a random value
+  logic checks_on = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n && queue_push && !queue_pop)
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n && queue_push && !queue_pop)
       assert (queue_count != (PTR_W + 1)'(DEPTH));
   end
+`endif
 
 endmodule

@@ -90,10 +90,20 @@ module oit_lane
   assign issue_take = op_accept && issue_spill;
 
   // The bank picks one candidate at most
+`ifndef SYNTHESIS
+  // Simulation checks start once the reset has been applied at a clock edge, because a simulation may
+  // start every register at a random value
+  logic checks_on = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n)
       assert ((op_pick & (op_pick - 1'b1)) == '0);
   end
+`endif
 
   // Count after the operation
   always_comb begin
