@@ -91,6 +91,12 @@ if {$mode eq "shift"} {
   set_input_delay {*}$fabric -min 0 $fabric_inputs
   set_output_delay {*}$fabric -max 2000 $fabric_outputs
   set_output_delay {*}$fabric -min 0 $fabric_outputs
+
+  # Core reset synchronizer
+  # test_mode selects rst_n past the synchronizer, so nothing reads the synchronizer's stages in this
+  # mode, and their removal check from rst_n has no meaning. Flat timing fails if a timed path leaves
+  # the stages in this mode.
+  set_false_path -hold -from [get_ports rst_n] -to [get_cells u_reset_sync.*]
 } else {
   # Fragment stream, west edge
   set_input_delay {*}$core -max 435 $stream_inputs

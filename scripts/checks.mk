@@ -112,4 +112,20 @@ flat-timing:
 	cat $(FLAT_BUILD)/*.summary 2>/dev/null || true; \
 	exit $$failed
 
-.PHONY: flat-timing
+# Let the test mode pass the core reset synchronizer's stages in shift mode, in a copy of the
+# constraints, which the synchronizer check must catch
+flat-timing-bad:
+	mkdir -p $(FLAT_BUILD)/bad
+	sed 's/set_case_analysis 1 \[get_ports test_mode\]/set_case_analysis 0 [get_ports test_mode]/' \
+	  constraints/oit_top.sdc > $(FLAT_BUILD)/bad/oit_top.sdc
+	! cmp -s constraints/oit_top.sdc $(FLAT_BUILD)/bad/oit_top.sdc
+	SIGNOFF_MODE=shift CORNER=FF LAYOUT=$(FLAT_LAYOUT) SDC=$(FLAT_BUILD)/bad/oit_top.sdc OUT=$(FLAT_BUILD)/bad \
+	  THREADS=$(FLAT_THREADS) $(PLACE_ROUTE) scripts/flat_timing.tcl > $(FLAT_BUILD)/bad/shift_FF.log 2>&1 || true
+	grep '^flat_timing: ' $(FLAT_BUILD)/bad/shift_FF.log || true
+	if grep -q 'timed paths leave the core reset synchronizer' $(FLAT_BUILD)/bad/shift_FF.log; then \
+	  echo "flat_timing: the escaping synchronizer paths were caught"; \
+	else \
+	  echo "flat_timing: the escaping synchronizer paths were not caught"; exit 1; \
+	fi
+
+.PHONY: flat-timing flat-timing-bad

@@ -100,6 +100,31 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# Shift mode leaves out the removal check of the core reset synchronizer's stages from rst_n, because
+# test_mode selects rst_n past them. Hold the constraints to that reason: in shift mode no timed path may
+# run from the stages to a register or port outside the synchronizer.
+if {$mode eq "shift"} {
+  set stages [get_cells -quiet u_reset_sync.*]
+  if {[llength $stages] < 2} {
+    fail "found [llength $stages] core reset synchronizer stages"
+  }
+  set escaping 0
+  foreach side {max min} {
+    foreach path [find_timing_paths -from $stages -path_delay $side -group_path_count 1000 -endpoint_path_count 1 \
+        -unconstrained] {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      if {![string match u_reset_sync.* $endpoint]} {
+        puts "flat_timing: path from the core reset synchronizer to $endpoint"
+        incr escaping
+      }
+    }
+  }
+  if {$escaping > 0} {
+    fail "$escaping timed paths leave the core reset synchronizer in shift mode"
+  }
+  puts "flat_timing: no timed path leaves the core reset synchronizer"
+}
+
 # Report the worst paths
 set prefix $::env(OUT)/${mode}_$corner
 file mkdir $::env(OUT)
