@@ -17,6 +17,9 @@ export CTS_ARGS = -max_skew 30 -max_slew 50
 # Tool settings sourced before each timing repair
 export REPAIR_HOOK = tools/hooks/repair.tcl
 
+# Repair options of the ECO stage on the routed database
+export ECO_HOOK = tools/hooks/eco.tcl
+
 # Simulation
 # Call as $(call SIM_RUN,sources,top,seed).
 SIMULATE = poppy sim
