@@ -35,3 +35,7 @@ set placement_density 0.70
 # Hold inside the bank reads 4 to 6 ps worse in flat timing than in the bank alone, so the bank keeps
 # 12 ps in hand where the top keeps 8.
 set hold_margin 12
+
+# ECO stage
+# The routed repair keeps 10 ps of setup in hand, for the nets that are routed again after it.
+set eco_setup_margin 10

@@ -51,3 +51,7 @@ set clock_buffer_distance 100
 
 # Timing repair
 set hold_margin 8
+
+# ECO stage
+# The routed repair keeps 10 ps of setup in hand, for the nets that are routed again after it.
+set eco_setup_margin 10

@@ -9,7 +9,11 @@ build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/scenes.tcl
 build/%/5_route.odb: build/%/4_cts.odb flow/route.tcl flow/scenes.tcl
 	$(call PNR_STAGE,$*,route,$(ROUTE_VARIABLES))
 
-build/%/6_final.odb: build/%/5_route.odb flow/finish.tcl flow/merge_gds.py
+# Mend the last timing misses on the routed database. A level without a miss goes on unchanged.
+build/%/5_eco.odb: build/%/5_route.odb flow/eco.tcl flow/scenes.tcl
+	$(call PNR_STAGE,$*,eco,$(ROUTE_VARIABLES))
+
+build/%/6_final.odb: build/%/5_eco.odb flow/finish.tcl flow/merge_gds.py
 	$(call PNR_STAGE,$*,finish)
 
 build/%/final.def build/%/final.gds build/%/final.v build/%/final.spef: build/%/6_final.odb
@@ -28,14 +32,16 @@ $(BANK_LIBS): build/oit_bank/oit_bank_%.lib: build/oit_bank/6_final.odb flow/vie
 
 cts-bank: build/oit_bank/4_cts.odb
 route-bank: build/oit_bank/5_route.odb
+eco-bank: build/oit_bank/5_eco.odb
 finish-bank: build/oit_bank/final.gds $(BANK_LIBS)
 cts-top: build/oit_top/4_cts.odb
 route-top: build/oit_top/5_route.odb
+eco-top: build/oit_top/5_eco.odb
 finish-top: build/oit_top/final.gds
 
-.PHONY: cts-bank route-bank finish-bank cts-top route-top finish-top
+.PHONY: cts-bank route-bank eco-bank finish-bank cts-top route-top eco-top finish-top
 
-.PRECIOUS: build/%/4_cts.odb build/%/5_route.odb build/%/6_final.odb
+.PRECIOUS: build/%/4_cts.odb build/%/5_route.odb build/%/5_eco.odb build/%/6_final.odb
 
 # Draw the routed levels into runs/
 runs/%_route.png: build/%/final.def flow/pictures.tcl

@@ -1,0 +1,143 @@
+# ECO stage: mend the last timing misses on the routed database
+#
+# The stage times the routed level on its extracted wires at every scene. A level without a miss is
+# passed on unchanged. Otherwise the repair works on the extracted wires, the cells that it leaves
+# alone stay where they are, and only the nets whose pins it changed or moved are routed again.
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/scenes.tcl
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+source [file dirname [info script]]/timing.tcl
+set_propagated_clock [all_clocks]
+define_corner_scenes
+read_spef $build/5_route.spef
+
+# Worst slack over all scenes, in ps
+proc worst_slack {side} {
+  with_output_to_variable text { report_worst_slack -$side -digits 2 }
+  if {![regexp {(-?[0-9.]+)\s*$} $text -> slack]} {
+    error "cannot read the worst $side slack from: $text"
+  }
+  return $slack
+}
+
+puts "Timing before the ECO"
+report_scene_slack
+report_port_registers
+set setup_before [worst_slack max]
+set hold_before [worst_slack min]
+if {$setup_before >= 0 && $hold_before >= 0} {
+  puts "ECO: nothing to mend (setup $setup_before ps, hold $hold_before ps), the routed database goes on unchanged"
+  file copy -force $build/5_route.odb $build/5_eco.odb
+  file copy -force $build/5_route.spef $build/5_eco.spef
+  exit
+}
+
+# Record each cell's master and place, and each net's pins, to find what the repair touched
+set block [ord::get_db_block]
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set nets_before [$net getName] [net_pins $net]
+}
+# Load the repair settings of the tool include, and its options for this stage
+if {[info exists ::env(REPAIR_HOOK)]} {
+  source $::env(REPAIR_HOOK)
+}
+if {![info exists ::env(ECO_HOOK)]} {
+  error "ECO_HOOK is not set, so the repair would pad every end and move cells"
+}
+source $::env(ECO_HOOK)
+global_route -start_incremental
+
+# Repair on the extracted wires. The repair estimates only the nets that it changes. The options of
+# the tool include keep setup repair to the cells' places and hold repair to the ends that miss the
+# margin, so that few nets have to be routed again.
+repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
+repair_timing -hold -hold_margin $hold_margin {*}$eco_hold_options
+repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
+
+# Legalize the new and resized cells only: every cell that kept its master is locked in place
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend kept $inst
+}
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Take the wires off every net that gained, lost or moved a pin, and route those nets again
+set moved [dict create]
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    dict set moved $name 1
+    incr added
+  } elseif {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    dict set moved $name 1
+    incr changed
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched} {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+set removed [expr {[dict size $cells_before] - ([llength [$block getInsts]] - $added)}]
+puts "ECO: $added cells added, $changed resized or moved, $removed removed, $rerouted nets to route again"
+global_route -end_incremental -guide_file $build/5_eco.guide -congestion_report_file $build/5_eco_congestion.rpt
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $build/5_eco_drc.rpt -droute_end_iter 64
+set report [open $build/5_eco_drc.rpt]
+puts "Router violations left: [regexp -all {violation type} [read $report]]"
+close $report
+
+# Save the routes before extraction, which drops the router's patches
+write_db $build/5_eco.odb
+write_def $build/5_eco.def
+
+# Time the mended design on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_eco.spef
+read_spef $build/5_eco.spef
+puts "Timing after the ECO"
+report_scene_slack
+report_port_registers
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
+  > $build/5_eco_paths.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $build/5_eco_paths.rpt
