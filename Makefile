@@ -26,6 +26,7 @@ help:
 	@echo "make equiv      equivalence of the synthesized and placed netlists with the RTL"
 	@echo "make early      sign-off of constraints on the placed levels"
 	@echo "make model      protocol models (outside CI)"
+	@echo "make signoff    every level to GDS, the whole sign-off of each and the project's checks (outside CI)"
 
 UNIT_TESTS = lane-test bank-test topdp-test control-test
 
@@ -52,9 +53,21 @@ signoff-front:
 	signoff run signoff/oit_bank.toml --only lock,design,bench,coverage,mutants --out build/signoff/front_bank
 	signoff run signoff/oit_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/front_top
 
+# Rebuild every level to GDS, and run the whole sign-off of the bank and then of the top, with the
+# project's own checks. It runs outside CI. Every step runs, and the target fails at the end if any
+# failed.
+signoff:
+	failed=0; \
+	$(MAKE) route || failed=1; \
+	$(MAKE) check-floorplan checks equiv || failed=1; \
+	$(MAKE) flat-timing || failed=1; \
+	signoff run signoff/oit_bank.toml || failed=1; \
+	signoff run signoff/oit_top.toml || failed=1; \
+	exit $$failed
+
 ci: signoff-front unit route check-floorplan checks equiv early signoff-routed
 
 clean:
 	rm -rf build/*
 
-.PHONY: help unit synth place route early signoff-front signoff-routed ci clean
+.PHONY: help unit synth place route early signoff-front signoff-routed signoff ci clean
