@@ -1,7 +1,8 @@
 Flat timing
 ===========
 
-This run timed the routed top (T6) with its four bank copies (B5) as one flat design, in functional
+These runs timed the routed top with its four bank copies (B5) as one flat design: T6 in run F1, and
+T7, the top after the ECO stage, in run F2. Each ran in functional
 and shift mode at the slow (SS) and fast (FF) corners. Both final netlists are linked under
 ``oit_top``, the bank's extracted wires are read once for each of ``u_bank0`` to ``u_bank3`` and the
 top's once, and the top's constraints are read on the built tree with propagated clocks and the 5%
@@ -18,70 +19,59 @@ the whole target 78 s.
 Results
 -------
 
-Slacks are in ps. An endpoint in several path groups counts once.
+Run F2 timed the top after the ECO stage (T7) with the four bank copies of B5, on commit 0b4eaac with
+the constraints of commit 2d62fe1. Slacks are in ps. An endpoint in several path groups counts once.
 
 =====  ======  =========  =========  =======  =========  =========  =======
 Mode   Corner  Setup WNS  Setup TNS  Setup    Hold WNS   Hold TNS   Hold
                                      failing                        failing
 =====  ======  =========  =========  =======  =========  =========  =======
-func   SS      -104.5     -15,753    488      -2.5       -4.0       2
-func   FF      +158.9     0          0        -5.8       -57.5      36
-shift  SS      +170.8     0          0        -2.5       -4.0       2
-shift  FF      +490.5     0          0        -12.9      -70.4      37
+func   SS      -3.6       -3.6       1        +13.1      0          0
+func   FF      +167.4     0          0        +1.3       0          0
+shift  SS      +164.7     0          0        +13.1      0          0
+shift  FF      +486.6     0          0        +1.3       0          0
 =====  ======  =========  =========  =======  =========  =========  =======
 
-Every failing endpoint lies in the top. The four bank copies agree to 0.03 ps, and the paths
-across their boundary all meet:
+The four bank copies agree to 0.03 ps, and every path across their boundary meets:
 
 =================================  ==========  ==========  ==========  ==========
 Worst slack (ps), func mode         Setup SS    Hold SS     Setup FF    Hold FF
 =================================  ==========  ==========  ==========  ==========
 Inside each bank copy              +71.7       +32.7       +324.2      +11.1
-Into a bank copy                   +165.5      +131.2      +465.8      +67.4
-Out of a bank copy                 +2.4        +68.0       +396.3      +8.6
+Into a bank copy                   +165.8      +131.0      +465.8      +67.3
+Out of a bank copy                 +74.9       +68.0       +396.3      +8.6
 =================================  ==========  ==========  ==========  ==========
 
-Shift mode gives the same hold figures across and inside the banks. Inside the banks, flat timing
-matches the bank alone at FF (+11.1 ps in B5) and is 4 ps better at SS (+28.6 ps), so the 4 to 6 ps
-loss of hold seen in other flat runs did not appear here. At SS the flat figures equal the router's
-own for T6 (-104.5 ps setup, -2.5 ps hold).
+The one failing endpoint is an input port path, ``m_axi_rdata[75]`` into
+``u_control.u_axi_master.tile_rdata[75]``, which carries three hold cells (337 ps at SS) from the
+routing stage's repair::
 
-Worst paths
------------
+                      556.8  556.8   clock network delay (propagated)
+                      350.0  906.8 v input external delay
+     1    0.6   32.3  110.8 1338.6 v hold127128/Y (HB4xp67_ASAP7_75t_R)
+                              -3.6   slack (VIOLATED)
 
-The setup misses are those of T6. The worst runs from the input stage to the port stage next to
-``u_bank1``, through a gate driving 33 fF and the 199 ps hold cell that the repair put behind it::
+The input budget counts from the mean register clock arrival. In the flat design that mean takes in the
+53,040 bank registers and lies at 556.8 ps at SS, against 535.0 ps for the top's registers alone, which
+the top's own timing and sign-off use. Against the top's mean the path meets by about 18 ps, and the
+router's timing of T7 meets it (+0.6 ps is its worst setup anywhere).
 
-     1   33.3  277.5  158.8 1246.9 ^ _116813_/Y (AND5x2_ASAP7_75t_R)
-     1    0.6   37.1  199.0 1445.8 ^ hold141441/Y (HB3xp67_ASAP7_75t_R)
-                 37.1    0.0 1445.9 ^ u_port_stage1.bank_lane_data[287]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
-                            -104.5   slack (VIOLATED)
+Run F1 timed T6 (before the ECO stage) and found setup -104.5 ps at SS (488 endpoints), hold -5.8 ps at
+FF in functional mode and -12.9 ps at FF in shift mode, where the removal check of
+``u_reset_sync.stage1`` from ``rst_n`` had no exception. The ECO stage mended the first two; the third
+is taken up below.
 
-Of the 488 failing endpoints, 445 are port-stage registers (218 in ``u_port_stage2``, 136 in
-``u_port_stage1``, 89 in ``u_port_stage3`` and 2 in ``u_port_stage0``), 26 are in the AXI master and
-7 are write-data inputs of the queue register files.
+Core reset synchronizer in shift mode
+-------------------------------------
 
-Hold fails on three kinds of path:
-
-- Scan inputs (``SI``) of registers in ``u_control.u_axi_master`` and one in
-  ``u_control.u_registers`` (24 endpoints at FF, worst -5.8 ps). The scan flop's hold check on
-  ``SI`` holds in functional mode too, so these shift paths fail in both modes. The worst has one
-  hold buffer while the capture clock arrives 57 ps after the launch clock. One more register of
-  the AXI master's write queue misses by 0.3 ps on its data input.
-- Input ports at FF, worst -5.0 ps: 9 ``frag_data`` inputs into ``u_input_stage.beat_data`` and 2
-  ``m_axi_rdata`` inputs into ``u_control.u_axi_master.tile_rdata``. These port budgets count from
-  the mean register clock arrival, and in the flat design that mean includes the 53,040 bank
-  registers. It lies 12.9 ps earlier at FF (333.4 against 346.3 ps for the top's registers alone)
-  and 13.7 ps earlier at SS, so flat timing reads input hold and output setup about 13 ps worse than
-  the top timed against the bank views, and input setup and output hold about 13 ps better. By that
-  estimate these eleven endpoints would meet hold against the top's own mean.
-- In shift mode at FF, the removal check of ``u_reset_sync.stage1`` from ``rst_n`` (-12.9 ps). Shift
-  mode gives ``rst_n`` a minimum input delay of 0 and, unlike functional mode, no hold exception, and
-  the pin reaches the synchronizer's clear through two inverters.
-
-The tightest path across a boundary leaves ``u_bank3``. The bank's reset register
-``bank_rst_n`` gates ``tile_req_valid`` into ``u_corridor_stage3`` with 2.4 ps to spare at SS,
-because the bank's registers are clocked 59 ps after the corridor stage (576.5 against 517.8 ps).
+In shift mode ``test_mode`` selects ``rst_n`` past the core reset synchronizer, so the constraints
+leave out the removal check of its stages from ``rst_n`` (commit 2d62fe1). The script holds that
+reason to the netlist: in shift mode it sets ``rst_n`` to 0 and then to 1, and fails if a timed path
+then runs from either stage to anything outside the synchronizer. Both values are needed. Synthesis
+built the bypass as ``AO222x2`` with a consensus term, (``test_mode`` and ``rst_n``) or (not
+``test_mode`` and stage 2) or (``rst_n`` and stage 2), so with ``rst_n`` left free 562 paths stay
+open to timing through the third term, although with ``test_mode`` high that term can never decide
+the output. With ``rst_n`` held at either value no path leaves the synchronizer.
 
 Checks of the script
 --------------------
@@ -94,7 +84,9 @@ Input                                                         Result
 Bank SPEF missing                                             ``cannot read .../oit_bank/final.spef``
 Bank SPEF without one inner net and one net across the edge   2 loaded nets without parasitics in each copy
 A bank cell renamed to one without a timing view              ``INVxp67_ASAP7_75t_X has no timing view``
-The real layout, without ``FLAT_ALLOW_NEGATIVE``              negative slack in all four runs
+The real layout, without ``FLAT_ALLOW_NEGATIVE``              negative slack in all four runs (F1)
+Shift mode with ``test_mode`` held at 0 in a copy of the      1,124 timed paths leave the core reset
+constraints (``make flat-timing-bad``)                        synchronizer
 ===========================================================  =============================================
 
 Unused outputs of adders and register files drive nets without loads (159 in each copy, 107 in the
@@ -111,4 +103,4 @@ Not checked
 - In functional mode 27 inputs are untimed: ``ahb_htrans[0]``, ``m_axi_bresp[0]``, ``m_axi_rresp[0]``
   and 24 ``frag_data`` bits, all listed as unread by the top. Shift mode has none.
 - Which register set should define the port budgets in flat timing (all registers, or the top's
-  alone as in sign-off of the top) is open. It moves every port path by about 13 ps.
+  alone as in sign-off of the top) is open. In F2 it moves every port path by about 22 ps at SS.

@@ -101,28 +101,36 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # Shift mode leaves out the removal check of the core reset synchronizer's stages from rst_n, because
-# test_mode selects rst_n past them. Hold the constraints to that reason: in shift mode no timed path may
-# run from the stages to a register or port outside the synchronizer.
+# test_mode selects rst_n past them. Hold the constraints to that reason: in shift mode, with rst_n held
+# at 0 and then at 1, no timed path may run from the stages to a register or port outside the
+# synchronizer. Both values are needed, because synthesis may build the bypass with a term that rst_n
+# and a stage share, which a changing rst_n keeps open to timing although it cannot pass a stage's value.
 if {$mode eq "shift"} {
   set stages [get_cells -quiet u_reset_sync.*]
   if {[llength $stages] < 2} {
     fail "found [llength $stages] core reset synchronizer stages"
   }
   set escaping 0
-  foreach side {max min} {
-    foreach path [find_timing_paths -from $stages -path_delay $side -group_path_count 1000 -endpoint_path_count 1 \
-        -unconstrained] {
-      set endpoint [get_full_name [get_property $path endpoint]]
-      if {![string match u_reset_sync.* $endpoint]} {
-        puts "flat_timing: path from the core reset synchronizer to $endpoint"
-        incr escaping
+  foreach value {0 1} {
+    set_case_analysis $value [get_ports rst_n]
+    foreach side {max min} {
+      foreach path [find_timing_paths -from $stages -path_delay $side -group_path_count 1000 \
+          -endpoint_path_count 1 -unconstrained] {
+        set endpoint [get_full_name [get_property $path endpoint]]
+        if {![string match u_reset_sync.* $endpoint]} {
+          if {$escaping < 5} {
+            puts "flat_timing: with rst_n at $value, a path runs from the core reset synchronizer to $endpoint"
+          }
+          incr escaping
+        }
       }
     }
+    unset_case_analysis [get_ports rst_n]
   }
   if {$escaping > 0} {
     fail "$escaping timed paths leave the core reset synchronizer in shift mode"
   }
-  puts "flat_timing: no timed path leaves the core reset synchronizer"
+  puts "flat_timing: with rst_n at 0 or 1, no timed path leaves the core reset synchronizer"
 }
 
 # Report the worst paths
