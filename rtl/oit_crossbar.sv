@@ -60,16 +60,6 @@ module oit_crossbar
       lane_rst_q <= rst_n;
     end
 
-`ifndef SYNTHESIS
-    // Simulation checks start once the reset has been applied at a clock edge, because a simulation may
-    // start every register at a random value
-    logic checks_on = 1'b0;
-    always_ff @(posedge clk) begin
-      if (!lane_rst_q)
-        checks_on <= 1'b1;
-    end
-`endif
-
     // Pick this lane's fragment from each quad
     for (genvar quad = 0; quad < 2; quad++) begin : gen_quad
       logic [QUAD_FRAGS-1:0] match;
@@ -89,8 +79,15 @@ module oit_crossbar
       assign in_valid[quad] = |match;
       assign in_data[quad*STORED_W +: STORED_W] = picked;
 
-      // A quad holds at most one fragment per lane
+      // A quad holds at most one fragment per lane. The check starts once the reset has been applied at a
+      // clock edge, because a simulation may start every register at a random value
 `ifndef SYNTHESIS
+      logic checks_on = 1'b0;
+      always_ff @(posedge clk) begin
+        if (!lane_rst_q)
+          checks_on <= 1'b1;
+      end
+
       always_ff @(posedge clk) begin
         if (checks_on && lane_rst_q) begin
           assert ((match & (match - 1'b1)) == '0);
