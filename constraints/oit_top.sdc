@@ -118,15 +118,15 @@ if {$mode eq "shift"} {
   set_output_delay {*}$fabric -min 0 $bus_outputs
 
   # Scan ports, north edge
-  # They carry no function in this mode, and a chain may run straight from a bank's scan port across the
-  # die to the top's, so they are only held to one core period.
-  set_input_delay {*}$core -max 0 $core_scan_inputs
+  # They carry no function in this mode. A chain may run straight from a bank's scan port across the die
+  # to the top's, so the tester's side keeps 100 ps and the wiring gets the rest of the period.
+  set_input_delay {*}$core -max 100 $core_scan_inputs
   set_input_delay {*}$core -min 0 $core_scan_inputs
-  set_output_delay {*}$core -max 0 $core_scan_outputs
+  set_output_delay {*}$core -max 100 $core_scan_outputs
   set_output_delay {*}$core -min 0 $core_scan_outputs
-  set_input_delay {*}$fabric -max 0 $fabric_scan_inputs
+  set_input_delay {*}$fabric -max 100 $fabric_scan_inputs
   set_input_delay {*}$fabric -min 0 $fabric_scan_inputs
-  set_output_delay {*}$fabric -max 0 $fabric_scan_outputs
+  set_output_delay {*}$fabric -max 100 $fabric_scan_outputs
   set_output_delay {*}$fabric -min 0 $fabric_scan_outputs
 
   # Core reset

@@ -44,12 +44,12 @@ name = "hresetn"
 modes = ["func"]
 input_ns = [0.0, 0.900]
 
-# Scan ports carry no traffic in functional mode, so they only have to fit one core period
+# Scan ports carry no traffic in functional mode; the tester's side keeps 100 ps of the period
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 
 # Power over the workload's sustained window
 [power]
