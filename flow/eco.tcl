@@ -8,10 +8,16 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/scenes.tcl
 read_db $build/5_route.odb
 set ::clock_tree_built 1
-source [file dirname [info script]]/timing.tcl
-set_propagated_clock [all_clocks]
+
+# Define the scenes and read the extracted wires before the constraints, as sign-off does. The port
+# budgets count from the register nearest the mean clock arrival, which the constraints pick when they
+# are read, from the scenes and wires loaded then. Read before the scenes, with every corner's cells
+# loaded, and before the wires, they picked a register 44 ps early at SS on the top, and the stage
+# read 26 ps of setup on the input ports that sign-off did not find.
 define_corner_scenes
 read_spef $build/5_route.spef
+source [file dirname [info script]]/timing.tcl
+set_propagated_clock [all_clocks]
 
 # Worst slack over all scenes, in ps
 proc worst_slack {side} {

@@ -24,7 +24,7 @@ foreach other $scene_corners {
   dict set scene_libraries $other [concat $added $shared]
 }
 
-# Define the scenes once the design and its constraints are read
+# Define the scenes once the design is read
 proc define_corner_scenes {} {
   global scene_corners scene_libraries
   foreach name $scene_corners {
