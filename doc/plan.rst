@@ -506,6 +506,23 @@ The models leave out the following, which the testbench covers.
   arrival order. Index loads and node pops are free inputs, and a refused op may be offered again.
 - Neither model checks throughput.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 130332e. That commit made the last change that the first full pass
+called for: the gate-level check of the bank's whole sign-off run failed from random starts, with
+``oit_crossbar.sv:85: Assertion failed`` at time 0, because the RTL's assertions ran before the first
+reset edge had reached their registers. Each assertion block now waits for that edge, outside
+synthesis, and both synthesized netlists stayed the same. From the freeze on, an RTL change needs a
+reason from a report, a review or a failing test, written in its commit message.
+
+Changes after the freeze:
+
+- f0b6dcd: the crossbar's start flag for its one-fragment-per-lane check moved into the block of that
+  assertion. Reason: the design check of the top's sign-off failed with ``rtl/tool_switches: 1 places
+  where one tool reads other code than another, assertions aside: rtl/oit_crossbar.sv:63``. Synthesis
+  reads the same code as before.
+
 Targets
 -------
 
