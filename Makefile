@@ -39,8 +39,12 @@ place: place-bank place-top
 route: finish-bank finish-top
 
 # Check the routed levels: macros, supplies, routing and slack
-signoff-routed: finish-bank finish-top
+signoff-routed: signoff-routed-bank signoff-routed-top
+
+signoff-routed-bank: finish-bank
 	signoff run signoff/oit_bank.toml --only macros,grid,routing,slack -j 4 --out build/signoff/routed_bank
+
+signoff-routed-top: finish-top
 	signoff run signoff/oit_top.toml --only macros,grid,routing,slack -j 4 --out build/signoff/routed_top
 
 # Check constraints and taps on the placed levels
@@ -65,9 +69,18 @@ signoff:
 	signoff run signoff/oit_top.toml || failed=1; \
 	exit $$failed
 
-ci: signoff-front unit route check-floorplan checks equiv early signoff-routed
+# CI builds both levels first. The routed top's checks take longest (over an hour), so they run beside
+# the other checks, which run one after another.
+ci: route
+	$(MAKE) -j2 ci-top ci-rest
+
+ci-top: signoff-routed-top
+
+ci-rest:
+	$(MAKE) -j1 signoff-front unit check-floorplan checks equiv early signoff-routed-bank
 
 clean:
 	rm -rf build/*
 
-.PHONY: help unit synth place route early signoff-front signoff-routed signoff ci clean
+.PHONY: help unit synth place route early signoff-front signoff-routed signoff-routed-bank signoff-routed-top signoff \
+  ci ci-top ci-rest clean
