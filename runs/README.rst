@@ -211,7 +211,58 @@ the run did not measure the figure.
      - 176
      - 0
      - --
+   * - E-T7
+     - top
+     - eco E3 (T7)
+     - ECO on T6, final, GDS
+     - +0.6
+     - 0
+     - +1.8
+     - 1,174
+     - 0
+     - --
+   * - F2
+     - both
+     - flat_timing F2
+     - flat timing of T7 and B5
+     - -3.6
+     - -3.6
+     - +1.3
+     - --
+     - --
+     - --
+   * - R-T8
+     - top
+     - route T8
+     - scan ports budgeted, final, GDS
+     - +9.3
+     - 0
+     - -10.1
+     - 152
+     - 0
+     - --
+   * - E-T9
+     - top
+     - eco T9
+     - ECO on T8, final, GDS
+     - +10.3
+     - 0
+     - +8.0
+     - --
+     - 0
+     - --
+   * - F3
+     - both
+     - flat_timing F3
+     - flat timing of T9 and B5
+     - +26.7
+     - 0
+     - -6.6
+     - --
+     - --
+     - --
 
 Overflow counts tracks over the global router's adjusted capacity; from R-B4 and R-T4 on, every such edge
-still has free tracks. The records are ``first_synthesis.rst``, ``placement.rst``, ``route.rst`` and, for
-the testbench, ``mutants.rst``.
+still has free tracks. The records are ``first_synthesis.rst``, ``placement.rst``, ``route.rst``, ``eco.rst``,
+``flat_timing.rst``, ``signoff.rst`` and, for the testbench, ``mutants.rst``. ``signoff.csv`` holds the
+figures of the last whole sign-off run of each level, written by the sign-off command.

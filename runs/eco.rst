@@ -78,3 +78,36 @@ Hold repair that pads only the ends that miss, in the tree and routing stages as
 from T6's placement): the tree stage still added 13,179 hold buffers (14,823 in T6), because
 those ends miss on placement wires, and setup on the global routes read -241.1 ps (-166.9 ps in
 T6). Those stages keep the default repair.
+
+Reference register of the port budgets (T9)
+-------------------------------------------
+
+The port budgets count from the register nearest the mean clock arrival, which the constraints pick
+when they are read. The partial sign-off run of the routed top T7 (``--only macros,grid,routing,slack``)
+found setup at SS 17.4 ps short on seven input port paths, where the stage had read +0.6 ps::
+
+    frag_valid to u_input_stage.beat_port[113]$_SDFF_PP0_/D; 7 of 72694 endpoints miss, by 0.05088 ns in all
+
+In sign-off the reference register's clock arrived at 574.5 ps (late, with the derate); in the ECO
+stage at 543.4 ps. The stage had read the constraints before its scenes and its extracted wires, so
+the register was picked with no wires and with the fast corner's cells read over the slow ones.
+Reading the same database three ways, on the stage's own extraction, gave:
+
+=============================================================  ==============  ==========
+Order in the session                                           Reference (SS)  Slack (ps)
+=============================================================  ==============  ==========
+constraints, scenes, wires (the stage before commit d1578a8)   543.4           +18.5
+wires, constraints with the slow cells only, scenes            570.5           -8.6
+scenes, wires, constraints (the stage since commit d1578a8)    570.0           -8.1
+=============================================================  ==============  ==========
+
+Since commit d1578a8 the stage defines its scenes and reads the extracted wires first. The register
+is then picked near the mean at both corners, as sign-off picks it at each, and the stage read T7's
+setup as -17.3 ps and FF hold as -10.3 ps. The bank still needs no ECO (+71.7 ps setup, +5.1 ps
+hold at FF, against +4.7 ps in its whole sign-off run).
+
+T9 is the ECO on T8 (commit d1578a8). Before it the stage read -9.8 ps of setup at SS and -10.1 ps
+of hold at FF (TNS -18.2 and -40.0 ps). Setup repair resized 3 cells and hold repair added 999 hold
+buffers; 4 cells were resized or moved in all, and 2,003 nets were routed again with no violation. After extraction setup meets by 10.3 ps at
+SS, hold by 15.2 ps at SS and 8.0 ps at FF, with TNS 0. The port registers lie within 29.0 ps (SS)
+and 15.5 ps (FF) of the mean clock arrival, inside the 30 ps bound.

@@ -1,8 +1,9 @@
 Flat timing
 ===========
 
-These runs timed the routed top with its four bank copies (B5) as one flat design: T6 in run F1, and
-T7, the top after the ECO stage, in run F2. Each ran in functional
+These runs timed the routed top with its four bank copies (B5) as one flat design: T6 in run F1,
+T7, the top after the ECO stage, in run F2, and T9, the top after the ECO stage of commit d1578a8,
+in run F3. Each ran in functional
 and shift mode at the slow (SS) and fast (FF) corners. Both final netlists are linked under
 ``oit_top``, the bank's extracted wires are read once for each of ``u_bank0`` to ``u_bank3`` and the
 top's once, and the top's constraints are read on the built tree with propagated clocks and the 5%
@@ -19,42 +20,48 @@ the whole target 78 s.
 Results
 -------
 
-Run F2 timed the top after the ECO stage (T7) with the four bank copies of B5, on commit 0b4eaac with
-the constraints of commit 2d62fe1. Slacks are in ps. An endpoint in several path groups counts once.
+Run F3 timed the top after the ECO stage of commit d1578a8 (T9) with the four bank copies of B5, on
+commit d1578a8. Slacks are in ps. An endpoint in several path groups counts once.
 
 =====  ======  =========  =========  =======  =========  =========  =======
 Mode   Corner  Setup WNS  Setup TNS  Setup    Hold WNS   Hold TNS   Hold
                                      failing                        failing
 =====  ======  =========  =========  =======  =========  =========  =======
-func   SS      -3.6       -3.6       1        +13.1      0          0
-func   FF      +167.4     0          0        +1.3       0          0
-shift  SS      +164.7     0          0        +13.1      0          0
-shift  FF      +486.6     0          0        +1.3       0          0
+func   SS      +26.7      0          0        +15.2      0          0
+func   FF      +186.3     0          0        -6.6       -58.7      28
+shift  SS      +157.1     0          0        +15.2      0          0
+shift  FF      +487.8     0          0        -6.6       -58.7      28
 =====  ======  =========  =========  =======  =========  =========  =======
 
-The four bank copies agree to 0.03 ps, and every path across their boundary meets:
+The four bank copies agree to 0.01 ps, and every path across their boundary meets:
 
 =================================  ==========  ==========  ==========  ==========
 Worst slack (ps), func mode         Setup SS    Hold SS     Setup FF    Hold FF
 =================================  ==========  ==========  ==========  ==========
 Inside each bank copy              +71.7       +32.7       +324.2      +11.1
-Into a bank copy                   +165.8      +131.0      +465.8      +67.3
-Out of a bank copy                 +74.9       +68.0       +396.3      +8.6
+Into a bank copy                   +124.4      +131.9      +428.1      +70.5
+Out of a bank copy                 +71.4       +79.7       +359.6      +12.9
 =================================  ==========  ==========  ==========  ==========
 
-The one failing endpoint is an input port path, ``m_axi_rdata[75]`` into
-``u_control.u_axi_master.tile_rdata[75]``, which carries three hold cells (337 ps at SS) from the
-routing stage's repair::
+The 28 failing endpoints are input port paths, ``frag_data`` bits into
+``u_input_stage.beat_data``, in both modes at FF::
 
-                      556.8  556.8   clock network delay (propagated)
-                      350.0  906.8 v input external delay
-     1    0.6   32.3  110.8 1338.6 v hold127128/Y (HB4xp67_ASAP7_75t_R)
-                              -3.6   slack (VIOLATED)
+                      288.6  288.6   clock network delay (propagated)
+                        0.0  288.6 v input external delay
+     1   12.2   35.0   14.7  303.2 v frag_data[263] (in)
+                      342.6  342.6   clock network delay (propagated)
+                              -6.6   slack (VIOLATED)
 
-The input budget counts from the mean register clock arrival. In the flat design that mean takes in the
-53,040 bank registers and lies at 556.8 ps at SS, against 535.0 ps for the top's registers alone, which
-the top's own timing and sign-off use. Against the top's mean the path meets by about 18 ps, and the
-router's timing of T7 meets it (+0.6 ps is its worst setup anywhere).
+The input budget counts from the mean register clock arrival. In the flat design that mean takes in
+the 53,040 bank registers as well as the top's, and its reference register arrives early at FF
+(288.6 ps early arrival); the top's own timing and sign-off use the mean of the top's registers
+alone (327.5 ps at FF in the ECO stage). The ECO stage read these paths as met, with hold at least
+8.0 ps at FF anywhere.
+
+Run F2 timed T7 with B5, on commit 0b4eaac with the constraints of commit 2d62fe1: setup -3.6 ps at
+SS in functional mode on one input port path (``m_axi_rdata[75]``), against a flat mean of 556.8 ps
+where the top's own is 535.0 ps, and hold +1.3 ps at FF. Both runs show the same effect: the choice
+of register set for the port budgets moves every port path by about 20 ps.
 
 Run F1 timed T6 (before the ECO stage) and found setup -104.5 ps at SS (488 endpoints), hold -5.8 ps at
 FF in functional mode and -12.9 ps at FF in shift mode, where the removal check of
@@ -103,4 +110,5 @@ Not checked
 - In functional mode 27 inputs are untimed: ``ahb_htrans[0]``, ``m_axi_bresp[0]``, ``m_axi_rresp[0]``
   and 24 ``frag_data`` bits, all listed as unread by the top. Shift mode has none.
 - Which register set should define the port budgets in flat timing (all registers, or the top's
-  alone as in sign-off of the top) is open. In F2 it moves every port path by about 22 ps at SS.
+  alone as in sign-off of the top) is open. In F2 it moves every port path by about 22 ps at SS, and
+  in F3 it leaves 28 input paths short of hold at FF by up to 6.6 ps.

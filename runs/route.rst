@@ -43,6 +43,8 @@ T5     top     T4, tree buffers at most 100 um      final     -8.0      -47.0   
 B5     bank    B4, write clocks of the register     final     +71.7     0         +28.6     +11.1     67          0
                files kept on the tree
 T6     top     T5, placed against B5                final     -104.5    -15,482   -2.5      -6.9      176         0
+T8     top     T6, scan ports 100 ps outside in     final     +9.3      0         +6.7      -10.1     152         0
+               functional mode
 =====  ======  ===================================  ========  ========  ========  ========  ========  ==========  =====
 
 T1 and T2 show the slacks after the tree, on placement wires, because neither
@@ -75,6 +77,20 @@ The capture register's clock arrives 42 ps before the launch's (514 against 556 
 port-stage registers and their launching crossbar registers on one branch of the tree, or bar the slow hold
 cells from paths with little setup slack. T5's -8.0 ps shows that the top is close, but T6 is what the
 scripts now give.
+
+Scan port budget (T8)
+---------------------
+
+The early sign-off of the placed top failed its constraint check on the scan ports in functional mode,
+whose budget was zero (``[0, 0] ns as written at SS (max above 0)``). Commit 591be02 gives the tester's side
+100 ps of the period, in the constraints and in the sign-off configuration. The top's synthesis then saw the
+banks' scan paths with that budget and gave another netlist (84,911 cells against 84,879), and T8 is the
+top rebuilt from it on commit 591be02 with the bank B5 unchanged. It routed with no violation and an
+overflow of 152 tracks (every edge with free tracks). By the route stage's own reading it meets setup by
+9.3 ps at SS and misses hold by 10.1 ps at FF (TNS -40 ps); the ECO stage then mends it (run T9 in the
+record "ECO on the routed database"). The route stage reads its port budgets from a reference register
+picked before the wires are loaded, so its port-path slacks are optimistic by up to 20 ps at SS; the ECO
+stage reads them as sign-off does.
 
 Present state
 -------------
