@@ -1,0 +1,124 @@
+Sign-off runs
+=============
+
+This record holds the verdicts and figures of the runs of the sign-off command on the routed
+levels: whole runs, which alone can sign a level off, and partial runs (``--only``), which judge
+some checks between layouts. ``signoff.csv`` holds the figures of the last whole run that was
+recorded (``--record``); the sign-off command writes it.
+
+Bank, whole run S-B2
+--------------------
+
+``signoff run signoff/oit_bank.toml -j 6 --record`` on commit 130332e (RTL freeze), with the bank's
+layout of route run B5. It took about 37 minutes.
+
+Verdict: ``SIGNOFF PASS oit_bank``, 27 checks passed; ``record`` had nothing to judge.
+
+======================================  ==============  ==========================================
+Figure                                  Value           Limit or note
+======================================  ==============  ==========================================
+Setup slack, worst mode and corner      +83.9 ps        >= 0 (period 869 ps)
+Hold slack, worst mode and corner       +4.7 ps (FF)    >= 0
+Power, TT, testbench workload           180.7 mW
+Static IR drop, VDD and VSS             0.636%, 0.624%  at most 1%
+Port register skew                      8.4 ps          at most 43.45 ps (5% of the period)
+Register clock slew                     37.1 ps
+Synthesized cells                       41,826
+Core area                               18,587.8 um2
+Timed endpoints                         56,642
+Exceptions                              2               matching 0 excepted endpoints
+======================================  ==============  ==========================================
+
+Paths that touch a register file are estimates, because its timing view is typical only; the
+sign-off command says so in a note.
+
+Whole run S-B1, before it, on the RTL of commit 85d6517 and the same layout, failed only
+``gatesim``: the gate-level run of the routed netlist, started from random register values, stopped
+at time 0 on ``oit_crossbar.sv:85: Assertion failed``. The RTL's assertions ran before the first
+reset edge had reached their registers. Commit 130332e made each assertion block wait for that
+edge, outside synthesis; ``--only gatesim`` then passed, and so did the whole run S-B2.
+
+Partial run P-B3 (``--only parasitics,slack -j 8``) on commit f0b6dcd, after a rebuild from a
+clean build folder (route run B5 reproduced), gave the same slacks: +83.9 ps setup, +4.7 ps hold,
+36 of 36 items passed, in 2 minutes. Partial run P-B4, CI's routed checks (``--only
+macros,grid,routing,slack -j 4``) on commit d1578a8, passed all four checks in 4 minutes with the same
+slacks; the bank's layout is still B5, since its ECO stage finds nothing to mend.
+
+Top
+---
+
+Partial run P-T1, CI's routed checks (``--only macros,grid,routing,slack -j 4``) on T7, commit 1922a06:
+grid and macros passed, and slack was open at 47 of 48 items::
+
+    fail setup/func/SS: -0.017436 ns (at least 0), frag_valid to u_input_stage.beat_port[113]$_SDFF_PP0_/D;
+    7 of 72694 endpoints miss, by 0.05088 ns in all
+
+The ECO stage had read these paths as met because it picked the port budgets' reference register
+before its wires were loaded (record "ECO on the routed database", section "Reference register of the
+port budgets"). The routing check was stopped after 80 minutes, still re-checking two tiles, when T9
+replaced T7. Slack alone took 55 minutes: each of the five mode and corner sessions takes about 12
+minutes and 12 GB on one core.
+
+Whole run S-T1
+~~~~~~~~~~~~~~
+
+``signoff run signoff/oit_top.toml -j 6 --record`` on commit d1578a8, on the top's layout T9 and the
+bank's B5.
+
+It took 197 minutes. Verdict: ``SIGNOFF FAIL oit_top``, 22 checks passed; failed: equiv, rtl, ir, slack,
+electrical, levels; open: mutants; frozen, antenna, rebuilt, faults and record had nothing to judge.
+
+=============  ======================================================================================
+Check          Result and the report's line
+=============  ======================================================================================
+slack          all 48 timing items pass: setup +7.7 ps (func, SS), hold +6.6 ps (FF, both modes). The
+               check failed only on the pending row of T6's miss, which no longer failed (``nothing
+               fails under the pending row oit_top:slack: remove the row``); the row is removed.
+equiv          ``16 of 5704 macro inputs differ from the synthesised netlist: u_bank3/scan_in[0], ...``.
+               The scan stitch drives each bank's scan inputs from a top flop, where the RTL drives
+               them from the ``scan_in`` ports. Listed as ``oit_top:equiv``.
+rtl            ``read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2``, then the
+               fallback reader stops on SystemVerilog. The reader leaves the clock-gated storage of
+               ``oit_lane_fifo`` and ``oit_axi_queue`` unmapped. Listed as ``oit_top:rtl`` (``tool:``).
+ir             ``drop/VDD: 2.9834 % (at most 2), 20.9 mV at
+               u_writeout_queue.u_queue_bank2.gen_macro[3].u_regfile.u_macro``; VSS 2.91%. Listed as
+               ``oit_top:ir``.
+electrical     ``slew/func/SS: 2 pins over; worst clkbuf_macro86391/Y 0.3688 ns (at most 0.32)``, and
+               ``port_buffers: 4 ports meet logic with no buffer or pad between: ahb_haddr[2],
+               ahb_haddr[3], ahb_hwdata[16], m_axi_rvalid``. Listed as ``oit_top:electrical``.
+levels         ``oit_bank: no run of its own has judged this GDS``. The bank's whole run S-B2 judged the
+               GDS of an earlier rebuild of the same layout, whose header date differs. See below.
+mutants        24 of 30 caught (80%, at least 85%), on the pending list as before.
+=============  ======================================================================================
+
+Passed: lock, size, structure, design, bench, coverage, crossings, gatesim, power, lvs, placement, drc,
+grid, macros, corners, parasitics, clocks, sdc, constrained, exceptions, routing and goals.
+
+=======================================  ===========================================================
+Figure (run S-T1)                        Value
+=======================================  ===========================================================
+Setup slack, func SS / TT / FF           +7.7 / +113.2 / +165.9 ps
+Hold slack, func SS / TT / FF            +15.2 / +12.5 / +6.6 ps
+Setup slack, shift SS / TT / FF          +158.8 / +367.1 / +487.3 ps
+Mean register clock arrival, SS          507.1 ps (hclk 109.7 ps)
+Port register skew                       28.1 ps (at most 43.45 ps; the plan's 30 ps is met too)
+Register clock slew                      41.6 ps
+Power, TT, testbench workload            238.3 mW, of which 186.4 mW in the banks and register files
+Static IR drop                           2.98% VDD (20.9 mV), 2.91% VSS
+Synthesized cells (sign-off count)       84,887 (the banks' cells not counted)
+Placed cells                             136,267
+Utilization of the core                  36.2% (cells and macros over 286,584 um2)
+Die                                      760.32 x 380.16 um box, the L-shaped outline inside it
+Wire                                     2,384,610 um, M2 to M7; 0 router violations
+Lines and branches covered by the bench  99.7%, 99.0%
+DRC                                      0 violations (601 of 3,003 windows drawn)
+=======================================  ===========================================================
+
+Run times: the checks ran side by side at ``-j 6``, and the last, routing, ended after 196 minutes. The
+routing check re-checks each tile with markers in nine strips, and spent most of its time there; the
+timing checks run one mode and corner at a time at the top (about 12 minutes and 12 GB each).
+
+The levels check asks for a whole run of the bank on the very GDS that the top reads. The build folder
+was rebuilt from a clean start on this session's commits before S-T1, which reproduced the bank's
+layout B5 exactly (the same extracted wires) but wrote its GDS with a new header date. ``make signoff``
+runs the bank's whole run and then the top's on one build, which meets this.
