@@ -64,7 +64,7 @@ counts as signed off; items not met yet are listed in `signoff/pending`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the lock, design, testbench, coverage and mutant checks of sign-off, the unit testbenches, synthesis, placement, clock trees and routing of both levels at full size to GDS, the floorplan, scan, four-state and SLVT checks, equivalence of the netlists with the RTL, the early sign-off of both placed levels, and the macro, grid, routing and slack checks on both routed levels |
+| `make ci` | the test command: the lock, design, testbench, coverage and mutant checks of sign-off, the unit testbenches, synthesis, placement, clock trees and routing of both levels at full size to GDS, the floorplan, scan, four-state and SLVT checks, equivalence of the netlists with the RTL, the early sign-off of both placed levels, and the macro, grid, routing and slack checks on both routed levels; after the layout, the routed top's checks (over an hour) run beside the rest, and the whole target takes about two hours |
 | `make bench` | the twelve testbench runs on the RTL |
 | `make unit` | the unit testbenches of the lane, bank, top datapath and control |
 | `make synth`, `make place`, `make route` | synthesis, placement, and clock tree through GDS of both levels into `build/` |
