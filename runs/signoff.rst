@@ -44,6 +44,11 @@ clean build folder (route run B5 reproduced), gave the same slacks: +83.9 ps set
 macros,grid,routing,slack -j 4``) on commit d1578a8, passed all four checks in 4 minutes with the same
 slacks; the bank's layout is still B5, since its ECO stage finds nothing to mend.
 
+Whole run S-B3, ``signoff run signoff/oit_bank.toml -j 6 --record`` on commit 11c7dd4, judged the bank's
+GDS of the build that the top's whole run S-T1 read (layout B5, rebuilt from a clean start): ``SIGNOFF
+PASS oit_bank``, 27 checks passed, with the same figures as S-B2, in 16 minutes. It ran after S-T1, so
+S-T1's levels check did not see it.
+
 Top
 ---
 
@@ -120,5 +125,6 @@ timing checks run one mode and corner at a time at the top (about 12 minutes and
 
 The levels check asks for a whole run of the bank on the very GDS that the top reads. The build folder
 was rebuilt from a clean start on this session's commits before S-T1, which reproduced the bank's
-layout B5 exactly (the same extracted wires) but wrote its GDS with a new header date. ``make signoff``
-runs the bank's whole run and then the top's on one build, which meets this.
+layout B5 exactly (the same extracted wires) but wrote its GDS with a new header date. The bank's whole
+run S-B3 then judged that GDS and passed; the top has not been run again since. ``make signoff`` runs the
+bank's whole run and then the top's on one build, which meets this.
