@@ -38,3 +38,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeregfile_64x64 = 2.0
 macro_mw.fakeregfile_128x64 = 3.0
+
+# Outline at RTL freeze: 181.44 x 105.84 um, the core at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 19204

@@ -91,3 +91,8 @@ min = 7600
 [[goal]]
 figure = "bench_node_latency_cycles"
 max = 14
+
+# Outline at RTL freeze: the 760.32 x 380.16 um box of the L (a = 190.08 um)
+[[goal]]
+figure = "die_area_um2"
+max = 289044
