@@ -522,6 +522,11 @@ Changes after the freeze:
   assertion. Reason: the design check of the top's sign-off failed with ``rtl/tool_switches: 1 places
   where one tool reads other code than another, assertions aside: rtl/oit_crossbar.sv:63``. Synthesis
   reads the same code as before.
+- The storage of ``oit_lane_fifo`` and ``oit_axi_queue`` is written as one register an entry, each behind
+  its own clock gate, in place of an array written on several gated clocks. Reason: the RTL check of the
+  top's sign-off compared nothing, with ``read_slang: these cells are in no Liberty file and no
+  [[macro]]: $mem_v2``, because memory inference cannot map an array whose entries take different
+  clocks. The hardware is the same, which the equivalence check of the synthesized netlist shows.
 
 Targets
 -------

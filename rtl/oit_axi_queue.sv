@@ -54,9 +54,14 @@ module oit_axi_queue #(
       .gclk        (entry_clk)
     );
 
+    // Hold each entry in a register of its own, since a memory cannot take a clock an entry
+    logic [WIDTH-1:0] entry_q;
+
     always_ff @(posedge entry_clk) begin
-      entries[e] <= push_data;
+      entry_q <= push_data;
     end
+
+    assign entries[e] = entry_q;
   end
 
   assign head = entries[read_pointer];

@@ -128,9 +128,14 @@ module oit_lane_fifo
       .gclk        (entry_clk)
     );
 
+    // Hold each entry in a register of its own, since a memory cannot take a clock an entry
+    logic [WIDTH-1:0] entry_q;
+
     always_ff @(posedge entry_clk) begin
-      entries[e] <= (e % 2 == 0) ? even_data : odd_data;
+      entry_q <= (e % 2 == 0) ? even_data : odd_data;
     end
+
+    assign entries[e] = entry_q;
   end
 
   // Keep room for the beat that may be accepted now and the one after,
