@@ -82,7 +82,8 @@ proc block_scan_input {net} {
 }
 
 # Find each chain's ends. A top chain whose input feeds a block's scan input runs through the
-# top's own flops first and then on through the block, so the block pin ends its segment.
+# block first, as the RTL connects it, and then on from the block's scan output through the top's
+# own flops to the scan output port. The scan input's net to the block stays as synthesis left it.
 set chain_count [llength [lsearch -all [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in\[*}]]
 set expected [tcl::mathop::+ {*}[dict values $chain_clocks]]
 if {$chain_count != $expected} {
@@ -90,12 +91,18 @@ if {$chain_count != $expected} {
 }
 set chain_ends [dict create]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set input [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set sink [block_scan_input $input]
-  if {$sink eq ""} {
-    set sink [$block findBTerm "scan_out\[$chain\]"]
+  set source [$block findBTerm "scan_in\[$chain\]"]
+  set input [$source getNet]
+  set block_input [block_scan_input $input]
+  if {$block_input ne ""} {
+    set block_output [[$block_input getInst] findITerm [string map {scan_in scan_out} [[$block_input getMTerm] getName]]]
+    if {$block_output eq "NULL" || [$block_output getNet] eq "NULL"} {
+      error "chain $chain enters [[$block_input getInst] getName] but leaves it by no connected scan output"
+    }
+    set source $block_output
+    set input [$block_output getNet]
   }
-  dict set chain_ends $chain [list $input $sink]
+  dict set chain_ends $chain [list $input [$block findBTerm "scan_out\[$chain\]"] $source]
 }
 
 # Give the centre of a flop, a port or a block pin, in microns
@@ -171,8 +178,8 @@ foreach {clock count} $chain_clocks {
     set head [centre [lindex $pieces $piece 0]]
     set tail [centre [lindex $pieces $piece end]]
     for {set target $chain} {$target < $chain + $count} {incr target} {
-      lassign [dict get $chain_ends $target] input sink
-      set source [centre [$block findBTerm "scan_in\[$target\]"]]
+      lassign [dict get $chain_ends $target] input sink start
+      set source [centre $start]
       set end [centre $sink]
       lappend offers [list [expr {[distance $source $head] + [distance $tail $end]}] $piece $target 0]
       lappend offers [list [expr {[distance $source $tail] + [distance $head $end]}] $piece $target 1]
@@ -222,13 +229,13 @@ proc remove_unloaded {net} {
   }
 }
 
-# Stitch each chain: scan input, SI to QN along the walk, then the block pin or the scan output
+# Stitch each chain: scan input or block scan output, SI to QN along the walk, then the scan output
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  lassign [dict get $chain_ends $chain] net sink
+  lassign [dict get $chain_ends $chain] net sink start
   set members [dict get $chain_members $chain]
   set length 0.0
-  set previous [centre [$block findBTerm "scan_in\[$chain\]"]]
+  set previous [centre $start]
   foreach flop $members {
     set si [$flop findITerm SI]
     $si disconnect
