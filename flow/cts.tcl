@@ -104,8 +104,15 @@ dict for {macro clocking} $macro_clocks {
   foreach iterm $pins {
     $iterm connect $nearest_feed
   }
+  # Give the register file's buffer at least the drive of a BUFx6f, in the leaf's threshold
+  # voltage. A copy of a BUFx2 leaf gave 369 ps of slew at the slow corner, over the 320 ps limit.
   lassign [$nearest getLocation] leaf_x leaf_y
-  insert_buffer -buffer_cell [[$nearest getMaster] getName] \
+  set buffer_cell [[$nearest getMaster] getName]
+  regexp {^BUFx([0-9]+)} $buffer_cell -> drive
+  if {$drive < 6} {
+    set buffer_cell [regsub {^BUFx[0-9a-z]+_} $buffer_cell BUFx6f_]
+  }
+  insert_buffer -buffer_cell $buffer_cell \
     -load_pins [lmap iterm $pins { get_pins [$macro getName]/[[$iterm getMTerm] getName] }] \
     -location [list [expr {double($leaf_x) / $dbu}] [expr {double($leaf_y) / $dbu}]] -buffer_name clkbuf_macro
   puts [format "%s beside %s, %.1f um away" [$macro getName] [$nearest getName] \
@@ -146,7 +153,7 @@ if {[info exists ::env(REPAIR_HOOK)]} {
 
 # Repair setup, then hold at every scene with the level's margin
 puts "Repairing timing after the tree"
-repair_design
+repair_design -slew_margin 5
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

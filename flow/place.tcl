@@ -92,7 +92,21 @@ if {[info exists ::env(REPAIR_HOOK)]} {
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
-repair_design
+
+# Keep each input port's buffer through every later repair. Setup repair took out the buffers of
+# four top inputs, which then met logic straight from the port.
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "Kept $kept input port buffers from later repairs"
+repair_design -slew_margin 5
 
 # Repair setup before the clock tree, legalize, and repair again what legalizing cost
 repair_timing -setup

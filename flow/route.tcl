@@ -22,12 +22,14 @@ if {[info exists ::env(REPAIR_HOOK)]} {
   source $::env(REPAIR_HOOK)
 }
 
-# Repair slew, setup and hold on the global routes, and route what the repairs changed
+# Repair slew, setup and hold on the global routes, and route what the repairs changed. Setup repair
+# keeps every buffer, because taking out the tree stage's hold buffers cost so much hold slack that
+# the whole setup repair was taken back (-240 ps left at SS on the top).
 puts "Repairing timing on the global routes"
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
-repair_timing -setup
+repair_design -slew_margin 5
+repair_timing -setup -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -guide_file $build/5_route.guide -congestion_report_file $build/5_congestion.rpt
