@@ -28,6 +28,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells $block_masters -halo 0
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# Drop the M5 straps onto the queue register files' M4 supply pins
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo $macro_halo
+# Feed the queue register files' M4 supply pins through straps of their own on M5 to M7, up to the
+# M8 straps. Each draws up to 13 mA, which the core grid's one or two M5 straps across its 8.36 um
+# width could not carry within the drop limit. The grid keeps half the rows' halo, so that the
+# rails beside a register file still reach the core grid's M5 straps.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo [expr {$macro_halo / 2}]
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.288 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.256 -pitch 2.7 -offset 0.8
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid macros -layers {M7 M8}
