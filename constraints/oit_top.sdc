@@ -73,8 +73,15 @@ for {set chain 0} {$chain < 16} {incr chain} {
 set fabric_scan_inputs [get_ports {scan_in[16]}]
 set fabric_scan_outputs [get_ports {scan_out[16]}]
 
-set core [at_mean_arrival clk]
-set fabric [at_mean_arrival hclk]
+# Flat timing names the registers that the top's own timing counts from, because the banks' registers
+# would move the mean
+if {[info exists ::port_reference]} {
+  set core [list -clock clk -reference_pin [get_pins [dict get $::port_reference clk]]]
+  set fabric [list -clock hclk -reference_pin [get_pins [dict get $::port_reference hclk]]]
+} else {
+  set core [at_mean_arrival clk]
+  set fabric [at_mean_arrival hclk]
+}
 
 if {$mode eq "shift"} {
   # Shift budgets

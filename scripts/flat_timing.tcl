@@ -95,6 +95,30 @@ if {[tcl::mathop::+ {*}[dict values $missing]] > 0} {
   fail "nets without parasitics"
 }
 
+# Count the port budgets from the registers that the top's own timing counts from
+set reference_file $layout/oit_top/port_reference.txt
+if {![file readable $reference_file]} {
+  fail "cannot read $reference_file"
+}
+set ::port_reference [dict create]
+set reference [open $reference_file]
+foreach line [split [read -nonewline $reference] \n] {
+  if {![regexp {^(\S+) (\S+)$} $line -> clock pin]} {
+    fail "cannot parse '$line' in $reference_file"
+  }
+  if {[get_pins -quiet $pin] eq ""} {
+    fail "no pin $pin for $clock"
+  }
+  dict set ::port_reference $clock $pin
+}
+close $reference
+foreach clock {clk hclk} {
+  if {![dict exists $::port_reference $clock]} {
+    fail "$reference_file names no register for $clock"
+  }
+  puts "flat_timing: port budgets of $clock count from [dict get $::port_reference $clock]"
+}
+
 # Read the constraints on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
