@@ -10,9 +10,11 @@ include tools/tools.mk
 include flow/synth.mk
 include flow/place.mk
 include flow/route.mk
+include flow/final.mk
 include flow/equiv.mk
 -include tb/bench.mk
 include scripts/checks.mk
+include eco/eco.mk
 -include model/model.mk
 -include $(sort $(wildcard tests/unit/*.mk))
 
@@ -64,23 +66,20 @@ signoff:
 	failed=0; \
 	$(MAKE) route || failed=1; \
 	$(MAKE) check-floorplan checks equiv || failed=1; \
-	$(MAKE) flat-timing || failed=1; \
+	$(MAKE) final-timing flat-timing kit-margin || failed=1; \
 	signoff run signoff/oit_bank.toml || failed=1; \
 	signoff run signoff/oit_top.toml || failed=1; \
 	exit $$failed
 
-# CI builds both levels first. The routed top's checks take longest (over an hour), so they run beside
-# the other checks, which run one after another.
+# CI builds both levels first, then runs its checks three at a time. The routed top's sign-off checks
+# (over an hour) run in make signoff.
 ci: route
-	$(MAKE) -j2 ci-top ci-rest
+	$(MAKE) -j3 ci-checks
 
-ci-top: signoff-routed-top
-
-ci-rest:
-	$(MAKE) -j1 signoff-front unit check-floorplan checks equiv early signoff-routed-bank
+ci-checks: signoff-front unit check-floorplan checks equiv early signoff-routed-bank final-timing final-timing-bad
 
 clean:
 	rm -rf build/*
 
 .PHONY: help unit synth place route early signoff-front signoff-routed signoff-routed-bank signoff-routed-top signoff \
-  ci ci-top ci-rest clean
+  ci ci-checks clean
