@@ -653,6 +653,61 @@ module oit_tb;
     end
     $display("FIGURE node_latency_cycles %0d", worst);
     flush_and_check("latency");
+    latency_fill_queue_order();
+  endtask
+
+  // Lanes 0 and 1 of a bank 1 tile each take one fragment a beat while the tile fills, so in arrival order
+  // the fill queue takes them in turn and their spills leave in turn. A lane that the queue passes over
+  // falls many beats behind.
+  task automatic latency_fill_queue_order();
+    logic [BEAT_W-1:0] beat;
+    logic [31:0] first_color;
+    longint unsigned start;
+    int arrival;
+    int newest;
+    int behind;
+    note("latency: lanes 0 and 1 of tile (5, 4) in bank 1 queued behind a fill of 150 cycles");
+    read_latency_min = 150;
+    read_latency_max = 160;
+    order_colors.delete();
+    order_bank = 1;
+    first_color = color_serial;
+    for (int n = 0; n < 48; n++) begin
+      stimulus::put_quad(beat, 0, 5, 4, n % 4, 0, 4'b0011);
+      stimulus::put_quad(beat, 1, 5, 4, 0, 0, 4'b0000);
+      beats.push_back(beat);
+    end
+    wait_source_empty();
+    if (reads_open == 0)
+      fail("the fill of tile (5, 4) landed before its fragments were queued");
+
+    // Wait for the fill and the replay behind it
+    start = cycle;
+    while (reads_open != 0 && cycle - start < 1000)
+      @(posedge clk);
+    wait_quiet(60);
+    order_bank = -1;
+
+    // Each of the eight pixels spills at its 4th, 7th and 10th fragment
+    if (order_colors.size() != 24)
+      fail($sformatf("%0d nodes of bank 1 after the queued fill, expected 24", order_colors.size()));
+    newest = 0;
+    behind = 0;
+    foreach (order_colors[k]) begin
+      arrival = int'((order_colors[k] - first_color) / 2);
+      if (arrival > newest)
+        newest = arrival;
+      if (newest - arrival > behind)
+        behind = newest - arrival;
+    end
+    note($sformatf("latency: spills of the queued fill left at most %0d beats out of arrival order", behind));
+
+    // Allow a few beats for fragments that reach the bank in one cycle
+    if (behind > 4)
+      fail($sformatf("a spill left %0d beats behind a later arrival of the other lane in the fill queue", behind));
+    read_latency_min = 4;
+    read_latency_max = 8;
+    flush_and_check("latency fill queue order");
   endtask
 
   // Entry sequences on lane 0 of the tile in row 1 that holds pixels (px, 8), each repeated through every count
@@ -744,6 +799,88 @@ module oit_tb;
     tiles = '{tile_id(1, 1), tile_id(5, 1), tile_id(9, 1), tile_id(13, 1), tile_id(17, 1), tile_id(2, 3)};
     stimulus::push_random(300, tiles, 80);
     flush_and_check("evict thrash");
+    evict_refill_race();
+  endtask
+
+  function automatic void drop_tile(ref int unsigned tiles [$], input int unsigned tile);
+    foreach (tiles[t]) begin
+      if (tiles[t] == tile) begin
+        tiles.delete(t);
+        return;
+      end
+    end
+  endfunction
+
+  // Wait until one of the tiles reaches a state at the AXI port, and return it
+  task automatic wait_tile_state(int unsigned tiles [$], int state, output int unsigned found, input string what);
+    longint unsigned start;
+    start = cycle;
+    forever begin
+      foreach (tiles[t]) begin
+        if (tile_state.exists(tiles[t]) && tile_state[tiles[t]] == state) begin
+          found = tiles[t];
+          return;
+        end
+      end
+      if (cycle - start > 5000) begin
+        fail($sformatf("evict: no tile reached state %0d while waiting for %s", state, what));
+        found = tiles[0];
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Bank 3 refills a tile whose write-back is outstanding, so its miss waits with a slot free. Lane 2 then
+  // misses on a fresh tile and, one beat later, lane 1 on a second tile whose write is outstanding. Neither
+  // outstanding tile may be read before its B response, which the AXI slave checks.
+  task automatic evict_refill_race();
+    int unsigned resident [$];
+    int unsigned rest [$];
+    int unsigned first;
+    int unsigned second;
+    int unsigned fifth;
+    int unsigned fresh;
+    int unsigned tile;
+    note("evict: bank 3 refills a tile with its write outstanding while two more lanes miss");
+    write_latency_min = 400;
+    write_latency_max = 420;
+    read_latency_min = 4;
+    read_latency_max = 8;
+    resident = '{tile_id(3, 0), tile_id(7, 0), tile_id(11, 0), tile_id(15, 0)};
+    fifth = tile_id(19, 0);
+    fresh = tile_id(23, 0);
+
+    // Fill the four slots, then miss a fifth tile so that one is written back
+    foreach (resident[t])
+      stimulus::push_single(8 * (resident[t] & 32'h7FF), 0, 0);
+    wait_source_empty();
+    for (int t = 0; t < 4; t++) begin
+      wait_tile_state(resident, 2, tile, "four resident tiles");
+      rest.push_back(tile);
+      drop_tile(resident, tile);
+    end
+    wait_cycles(40);
+    stimulus::push_single(8 * (fifth & 32'h7FF), 0, 0);
+    wait_tile_state(rest, 3, first, "the first write-back");
+    wait_cycles(40);
+
+    // The written-back tile misses again in lane 0 and evicts a second one
+    stimulus::push_single(8 * (first & 32'h7FF), 0, 0);
+    drop_tile(rest, first);
+    wait_tile_state(rest, 3, second, "the second write-back");
+    wait_cycles(10);
+    if (tile_state[first] != 3)
+      fail("evict: the first write-back was acknowledged before the race, so nothing raced it");
+
+    // Lane 2 misses on the fresh tile and lane 1 on the second tile in the next beat
+    stimulus::push_single(8 * (fresh & 32'h7FF), 1, 0);
+    stimulus::push_single(8 * (second & 32'h7FF) + 1, 0, 0);
+    wait_source_empty();
+    note($sformatf("evict: tiles %h and %h wait for their B responses", first, second));
+    write_latency_min = 2;
+    write_latency_max = 10;
+    flush_and_check("evict refill race");
   endtask
 
   task automatic test_flush();
@@ -1061,6 +1198,27 @@ module oit_tb;
     configure(40'h0B_0000_0000, 40'h0C_0000_0000, 32'h00FF_FFFF, 4'd4);
     enable();
     flush_and_check("after the second core reset");
+
+    // The shortest reset: rst_n low across a single edge while beats are being accepted
+    note("core_reset: third reset, rst_n low for 500 ps across one edge while beats are being accepted");
+    stimulus::push_random(600, tiles, 90);
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (!(frag_valid && frag_ready) && waited < 30000);
+    #((clk_low_ps + clk_high_ps - 300) * 1ps);
+    core_reset_assert();
+    #(500ps);
+    rst_n = 1'b1;
+    wait_cycles(12);
+    beats.delete();
+    new_frame();
+    stimulus::push_random(300, tiles, 90);
+    wait_cycles(40);
+    configure(40'h0B_0000_0000, 40'h0C_0000_0000, 32'h00FF_FFFF, 4'd4);
+    enable();
+    flush_and_check("after the third core reset");
   endtask
 
   task automatic test_fabric_reset();

@@ -53,6 +53,10 @@ package oit_tb_pkg;
   bit latency_armed = 0;
   longint unsigned latency_seen = 0;
 
+  // Newest color of each node of one bank, in write order, while order_bank names that bank
+  int order_bank = -1;
+  logic [31:0] order_colors [$];
+
   // AXI slave
   int aw_ready_pct = 100;
   int w_ready_pct = 100;
@@ -173,6 +177,19 @@ package oit_tb_pkg;
     l2[longint'(addr)] = data;
     node_cycle[index] = cycle;
     nodes_stored++;
+    if (int'(bank) == order_bank)
+      order_colors.push_back(newest_color(data));
+  endfunction
+
+  // Colors rise in arrival order, so the newest stored fragment of a node has the highest
+  function automatic logic [31:0] newest_color(logic [255:0] data);
+    logic [31:0] color;
+    color = '0;
+    for (int i = 0; i < int'(data[253:252]); i++) begin
+      if (data[64 * i + 32 +: 32] > color)
+        color = data[64 * i + 32 +: 32];
+    end
+    return color;
   endfunction
 
   // Start a frame: software clears its head tiles and node pool
