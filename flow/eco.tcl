@@ -42,7 +42,9 @@ report_scene_slack
 report_port_registers
 set setup_before [worst_slack max]
 set hold_before [worst_slack min]
-if {$setup_before >= 0 && $hold_before >= 0} {
+source [file dirname [info script]]/port_buffers.tcl
+set unbuffered [llength [unbuffered_inputs]]
+if {$setup_before >= 0 && $hold_before >= 0 && $unbuffered == 0} {
   puts "ECO: nothing to mend (setup $setup_before ps, hold $hold_before ps), the routed database goes on unchanged"
   file copy -force $build/5_route.odb $build/5_eco.odb
   file copy -force $build/5_route.spef $build/5_eco.spef
@@ -79,6 +81,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
 repair_timing -hold -hold_margin $hold_margin {*}$eco_hold_options
 repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
+restore_input_buffers
 
 # Legalize the new and resized cells only: every cell that kept its master is locked in place
 set kept {}

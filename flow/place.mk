@@ -17,7 +17,7 @@ build/%/1_floorplan.odb: build/%/synth.v constraints/%.sdc $(PNR_COMMON) flow/%.
 build/%/2_grid.odb: build/%/1_floorplan.odb flow/grid.tcl flow/pdn_%.tcl
 	$(call PNR_STAGE,$*,grid)
 
-build/%/3_place.odb: build/%/2_grid.odb flow/place.tcl
+build/%/3_place.odb: build/%/2_grid.odb flow/place.tcl flow/port_buffers.tcl
 	$(call PNR_STAGE,$*,place)
 
 # Write each corner's view in a session of its own, because a session with several corners

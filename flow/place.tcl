@@ -88,24 +88,12 @@ source [file dirname [info script]]/scan_stitch.tcl
 if {[info exists ::env(REPAIR_HOOK)]} {
   source $::env(REPAIR_HOOK)
 }
+source [file dirname [info script]]/port_buffers.tcl
 
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 
-# Keep each input port's buffer through every later repair. Setup repair took out the buffers of
-# four top inputs, which then met logic straight from the port.
-set kept 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      [$iterm getInst] setDoNotTouch 1
-      incr kept
-    }
-  }
-}
-puts "Kept $kept input port buffers from later repairs"
 repair_design -slew_margin 5
 
 # Repair setup before the clock tree, legalize, and repair again what legalizing cost
@@ -114,6 +102,7 @@ detailed_placement
 improve_placement
 estimate_parasitics -placement
 repair_timing -setup
+restore_input_buffers
 detailed_placement
 check_placement
 

@@ -3,14 +3,14 @@
 # Repair in layout mode, which leaves scan_en free, so that the shift paths get hold repair too
 ROUTE_VARIABLES = SIGNOFF_MODE=layout
 
-build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/scenes.tcl
+build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/scenes.tcl flow/port_buffers.tcl
 	$(call PNR_STAGE,$*,cts,$(ROUTE_VARIABLES))
 
-build/%/5_route.odb: build/%/4_cts.odb flow/route.tcl flow/scenes.tcl
+build/%/5_route.odb: build/%/4_cts.odb flow/route.tcl flow/scenes.tcl flow/port_buffers.tcl
 	$(call PNR_STAGE,$*,route,$(ROUTE_VARIABLES))
 
 # Mend the last timing misses on the routed database. A level without a miss goes on unchanged.
-build/%/5_eco.odb: build/%/5_route.odb flow/eco.tcl flow/scenes.tcl
+build/%/5_eco.odb: build/%/5_route.odb flow/eco.tcl flow/scenes.tcl flow/port_buffers.tcl
 	$(call PNR_STAGE,$*,eco,$(ROUTE_VARIABLES))
 
 build/%/6_final.odb: build/%/5_eco.odb flow/finish.tcl flow/merge_gds.py

@@ -21,6 +21,7 @@ global_route -guide_file $build/5_route.guide -congestion_report_file $build/5_c
 if {[info exists ::env(REPAIR_HOOK)]} {
   source $::env(REPAIR_HOOK)
 }
+source [file dirname [info script]]/port_buffers.tcl
 
 # Repair slew, setup and hold on the global routes, and route what the repairs changed. Setup repair
 # keeps every buffer, because taking out the tree stage's hold buffers cost so much hold slack that
@@ -31,6 +32,7 @@ global_route -start_incremental
 repair_design -slew_margin 5
 repair_timing -setup -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
+restore_input_buffers
 detailed_placement
 global_route -end_incremental -guide_file $build/5_route.guide -congestion_report_file $build/5_congestion.rpt
 check_placement
