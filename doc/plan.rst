@@ -440,15 +440,83 @@ register's setup (50 ps) and the skew, which is 190 ps, rounded up to an output 
 count from the mean clock arrival at the registers, and registers on port paths must arrive within 30 ps of
 the mean at every corner. The flat timing script checks that both halves add up.
 
+Flat timing counts the top's port budgets from the same register as the top's own sign-off: the top
+register nearest the mean clock arrival of the top's registers, which the ECO stage records for each clock.
+A mean taken over the flat design would take in the banks' registers, which arrive about 130 ps later at
+FF, and move every budget away from the one that the top was signed off with (flat run F3 read -6.6 ps
+of hold on 28 input paths that way, where the top's sign-off read +6.6 ps).
+
 Power
 -----
 
 The static drop limit is 3% per rail, shared as 1.0% inside a bank and 2.0% in the top, because the two
-drops add and the top's grid carries the banks' current as well as its own. The analysis takes 2.0 mW for
-each ``fakeregfile_64x64`` and 3.0 mW for each ``fakeregfile_128x64``. A bank draws about 60 mW, of which
-38 mW are macros, and the whole block about 325 mW (estimates). The top's M8 and M9 carry power and feed
-its M7, which connects to the banks' M6 pins. A bank's own M5 and M6 straps must be close enough to feed
-the macro pins on M4 and the M2 rails.
+drops add and the top's grid carries the banks' current as well as its own. The top's M8 and M9 carry power
+and feed its M7, which connects to the banks' M6 pins. A bank's own M5 and M6 straps must be close enough to
+feed the macro pins on M4 and the M2 rails.
+
+Top power grid
+~~~~~~~~~~~~~~
+
+The grid is sized for three loads, at 0.7 V:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Load
+     - Current
+     - Fed through
+   * - each bank (180.7 mW, whole sign-off run S-B3)
+     - 258 mA
+     - the bank's M6 pins, crossed by the top's M7 straps every 10.8 um
+   * - each queue register file (up to 9.3 mW, run S-T1)
+     - 13 mA
+     - 45 M4 pin stripes across its 8.36 um width
+   * - hub logic (about 52 mW, run S-T1)
+     - 75 mA
+     - M1 and M2 rails under M5 straps every 5.4 um
+
+A register file is the densest load. The core grid's M5 straps (0.12 um, 3.9 ohm/um at 0.463 ohm a square)
+stand 5.4 um apart, so one or two of them cross a register file and carry its 13 mA, which gave the 2.98%
+that run S-T1 read. Each register file therefore has a grid of its own: M5 straps of 0.216 um every
+1.08 um (eight a rail across it), M6 straps of 0.288 um every 2.16 um and M7 straps of 0.544 um every
+2.7 um, connected up to M8. Its halo is 1.0 um, half the rows' halo, so that the rail beside it still meets
+the core grid's M5 straps.
+
+A bank's 258 mA reaches its M6 pins through about 17 M7 straps of each rail, 15 mA each. An M7 strap
+(0.74 ohm/um) fed from M8 every 21.6 um loses about 6 mV (0.9%) between two feeds, and every 10.8 um a
+quarter of that. M8 and M9 carry no signals, so their 1.6 um straps stand every 10.8 um.
+
+The flow's own drop analysis gave these figures on the placement of run T9, with each bank at 181 mW, each
+register file at 9.3 mW and the hub logic at 52 mW spread by cell area (study G1, sources over all of M9):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Grid
+     - register files
+     - banks
+     - hub logic
+   * - run T9 (M8 and M9 every 21.6 um)
+     - 4.33%
+     - 2.55%
+     - 1.80%
+   * - register files' own M5 and M6
+     - 2.68%
+     - 2.55%
+     - 0.95%
+   * - and their M7, M8 and M9 every 10.8 um
+     - 0.92%
+     - 1.24%
+     - 0.23%
+   * - and their halo halved (committed)
+     - 0.63%
+     - 1.24%
+     - 0.23%
+
+The rows stay filled with plain filler cells. Decap cells are left out, because their M1 can break
+spacing to the finished wiring, and a static drop takes no benefit from them.
 
 Late kit update
 ---------------
