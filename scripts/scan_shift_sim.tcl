@@ -68,6 +68,8 @@ for {set chain 0} {$chain < [llength $recorded]} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set members {}
   set inversions 0
+  set total 0
+  set through {}
   while 1 {
     set loads [chain_loads $net]
     if {[llength $loads] != 1} {
@@ -75,6 +77,24 @@ for {set chain 0} {$chain < [llength $recorded]} {incr chain} {
     }
     lassign [lindex $loads 0] load inverted
     incr inversions $inverted
+
+    # Count a block's chain and go on from its scan output
+    if {[string match *dbITerm* $load]} {
+      set pin [[$load getMTerm] getName]
+      set entered "[[$load getInst] getName]/$pin"
+      regexp {\[(\d+)\]} $pin -> inner
+      if {![dict exists $block_chains $inner]} {
+        error "chain $chain runs on into $entered, whose chains are not known"
+      }
+      incr total [dict get $block_chains $inner]
+      lappend through $entered
+      set output [[$load getInst] findITerm [string map {scan_in scan_out} $pin]]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        error "chain $chain enters $entered and leaves it by no scan output"
+      }
+      set net [$output getNet]
+      continue
+    }
     if {![string match *dbInst* $load]} break
     lappend members $load
     if {[llength $members] > $scan_flops} {
@@ -89,16 +109,8 @@ for {set chain 0} {$chain < [llength $recorded]} {incr chain} {
   if {$inversions % 2} {
     error "chain $chain has an odd number ($inversions) of inverters between its flops"
   }
-  set total $length
-  set sink [$load getName]
-  if {[string match *dbITerm* $load]} {
-    set sink "[[$load getInst] getName]/[[$load getMTerm] getName]"
-    regexp {\[(\d+)\]} [[$load getMTerm] getName] -> inner
-    if {![dict exists $block_chains $inner]} {
-      error "chain $chain runs on into $sink, whose chains are not known"
-    }
-    incr total [dict get $block_chains $inner]
-  }
+  incr total $length
+  set sink [join [concat $through [list [$load getName]]] " to "]
   incr traced $length
   lappend chains [list $chain $length $total $sink $members]
 }
