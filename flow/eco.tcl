@@ -19,15 +19,6 @@ read_spef $build/5_route.spef
 source [file dirname [info script]]/timing.tcl
 set_propagated_clock [all_clocks]
 
-# Record the registers that the port budgets count from, for flat timing, which must count from the
-# same ones
-set reference [open $build/port_reference.txt w]
-foreach key [lsort [array names ::clock_arrival::chosen]] {
-  regexp {^([^,]+),(.*)$} $key -> clock pin
-  puts $reference "$clock $pin"
-}
-close $reference
-
 # Worst slack over all scenes, in ps
 proc worst_slack {side} {
   with_output_to_variable text { report_worst_slack -$side -digits 2 }

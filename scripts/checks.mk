@@ -96,13 +96,20 @@ FLAT_BUILD ?= build/flat
 FLAT_LAYOUT ?= build
 FLAT_THREADS ?= 2
 
-flat-timing:
+# Find the registers that the routed top's own timing counts its port budgets from
+flat-reference:
 	mkdir -p $(FLAT_BUILD)
+	rm -f $(FLAT_BUILD)/port_reference.txt
+	DESIGN=oit_top BUILD_DIR=$(FLAT_LAYOUT)/oit_top SDC=constraints/oit_top.sdc SIGNOFF_MODE=func OUT=$(FLAT_BUILD) \
+	  $(PLACE_ROUTE) scripts/port_reference.tcl 2>&1 | tee $(FLAT_BUILD)/port_reference.log | grep '^port_reference: '
+
+flat-timing: flat-reference
 	rm -f $(FLAT_BUILD)/*.summary
 	failed=0; \
 	for mode in func shift; do \
 	  for corner in SS FF; do \
 	    SIGNOFF_MODE=$$mode CORNER=$$corner LAYOUT=$(FLAT_LAYOUT) SDC=constraints/oit_top.sdc OUT=$(FLAT_BUILD) \
+	      REFERENCE=$(FLAT_BUILD)/port_reference.txt \
 	      THREADS=$(FLAT_THREADS) $(PLACE_ROUTE) scripts/flat_timing.tcl 2>&1 \
 	      | tee $(FLAT_BUILD)/$${mode}_$$corner.log | grep --line-buffered '^flat_timing: \|ERROR\|^Error' \
 	      || failed=1; \
@@ -114,13 +121,13 @@ flat-timing:
 
 # Let the test mode pass the core reset synchronizer's stages in shift mode, in a copy of the
 # constraints, which the synchronizer check must catch
-flat-timing-bad:
+flat-timing-bad: flat-reference
 	mkdir -p $(FLAT_BUILD)/bad
 	sed 's/set_case_analysis 1 \[get_ports test_mode\]/set_case_analysis 0 [get_ports test_mode]/' \
 	  constraints/oit_top.sdc > $(FLAT_BUILD)/bad/oit_top.sdc
 	! cmp -s constraints/oit_top.sdc $(FLAT_BUILD)/bad/oit_top.sdc
 	SIGNOFF_MODE=shift CORNER=FF LAYOUT=$(FLAT_LAYOUT) SDC=$(FLAT_BUILD)/bad/oit_top.sdc OUT=$(FLAT_BUILD)/bad \
-	  THREADS=$(FLAT_THREADS) $(PLACE_ROUTE) scripts/flat_timing.tcl > $(FLAT_BUILD)/bad/shift_FF.log 2>&1 || true
+	  REFERENCE=$(FLAT_BUILD)/port_reference.txt THREADS=$(FLAT_THREADS) $(PLACE_ROUTE) scripts/flat_timing.tcl > $(FLAT_BUILD)/bad/shift_FF.log 2>&1 || true
 	grep '^flat_timing: ' $(FLAT_BUILD)/bad/shift_FF.log || true
 	if grep -q 'timed paths leave the core reset synchronizer' $(FLAT_BUILD)/bad/shift_FF.log; then \
 	  echo "flat_timing: the escaping synchronizer paths were caught"; \
@@ -128,4 +135,4 @@ flat-timing-bad:
 	  echo "flat_timing: the escaping synchronizer paths were not caught"; exit 1; \
 	fi
 
-.PHONY: flat-timing flat-timing-bad
+.PHONY: flat-reference flat-timing flat-timing-bad

@@ -96,7 +96,7 @@ if {[tcl::mathop::+ {*}[dict values $missing]] > 0} {
 }
 
 # Count the port budgets from the registers that the top's own timing counts from
-set reference_file $layout/oit_top/port_reference.txt
+set reference_file $::env(REFERENCE)
 if {![file readable $reference_file]} {
   fail "cannot read $reference_file"
 }
