@@ -29,9 +29,10 @@ SIM_RUN = $(SIMULATE) $(1) --top $(2) --seed $(3)
 # Call as $(call EQUIV_PROVE,top,netlist,job name,stages folder of the same synthesis run).
 EQUIV_THREADS ?= 4
 EQUIV_WALL ?= 300
-EQUIV_PROVE = mkdir -p build/equiv/$(1) && set -o pipefail && \
-	TOP=$(1) NETLIST=$(2) JOB=$(3) STAGES=$(4) WORK=build/equiv/$(1) \
+EQUIV_WORK ?= build/equiv
+EQUIV_PROVE = mkdir -p $(EQUIV_WORK)/$(1) && set -o pipefail && \
+	TOP=$(1) NETLIST=$(2) JOB=$(3) STAGES=$(4) WORK=$(EQUIV_WORK)/$(1) \
 	BLACKBOXES="$(EQUIV_BOXES_$(1))" CLOCKS="$(EQUIV_CLOCKS_$(1))" HELD="$(EQUIV_HELD)" \
 	SCAN_OUTPUTS="$(EQUIV_SCAN_OUTPUTS)" SCAN_BOX_INPUTS="$(EQUIV_SCAN_BOX_INPUTS)" \
 	RTL_FILES="$(SYNTH_RTL)" FLOW_HOME=$(FLOW_HOME) THREADS=$(EQUIV_THREADS) WALL=$(EQUIV_WALL) \
-	tclsh tools/equiv.tcl 2>&1 | tee build/equiv/$(1)/$(3).progress
+	tclsh tools/equiv.tcl 2>&1 | tee $(EQUIV_WORK)/$(1)/$(3).progress
