@@ -28,6 +28,9 @@ help:
 	@echo "make equiv      equivalence of the synthesized and placed netlists with the RTL"
 	@echo "make early      sign-off of constraints on the placed levels"
 	@echo "make model      protocol models (outside CI)"
+	@echo "make final-timing  timing of both routed levels in every mode and corner, and their layout checks"
+	@echo "make kit-eco    the late kit update and its ECO of both levels"
+	@echo "make handoff    views of the frozen levels and of their ECO into build/handoff"
 	@echo "make signoff    every level to GDS, the whole sign-off of each and the project's checks (outside CI)"
 
 UNIT_TESTS = lane-test bank-test topdp-test control-test
@@ -71,12 +74,13 @@ signoff:
 	signoff run signoff/oit_top.toml || failed=1; \
 	exit $$failed
 
-# CI builds both levels first, then runs its checks three at a time. The routed top's sign-off checks
-# (over an hour) run in make signoff.
+# CI builds both levels first, then runs its checks three at a time, the kit update's ECO of both
+# levels among them. The routed top's sign-off checks (over an hour) run in make signoff.
 ci: route
 	$(MAKE) -j3 ci-checks
 
-ci-checks: signoff-front unit check-floorplan checks equiv early signoff-routed-bank final-timing final-timing-bad
+ci-checks: signoff-front unit check-floorplan checks equiv early signoff-routed-bank final-timing final-timing-bad \
+  kit-eco-ci
 
 clean:
 	rm -rf build/*

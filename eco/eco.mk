@@ -378,3 +378,23 @@ kit-eco-signoff-bank:
 
 # Hand-off views of both versions
 include eco/handoff.mk
+
+# Prove the ECO's final netlists equal to the RTL, in folders of their own beside the frozen proofs.
+# The proofs take the synthesis stages of the frozen levels, whose registers the ECO keeps.
+ECO_EQUIV = build/equiv_eco
+
+$(ECO_EQUIV)/%/6_final.v: $(ECO_HOME)/%/6_final.odb flow/write_netlist.tcl
+	mkdir -p $(@D)
+	DATABASE=$< NETLIST_OUT=$@ $(PLACE_ROUTE) flow/write_netlist.tcl
+
+kit-eco-equiv: $(ECO_EQUIV)/oit_bank/6_final.v $(ECO_EQUIV)/oit_top/6_final.v
+	$(call EQUIV_PROVE,oit_bank,$(ECO_EQUIV)/oit_bank/6_final.v,eco_6_final,build/oit_bank/stages)
+	$(call EQUIV_PROVE,oit_top,$(ECO_EQUIV)/oit_top/6_final.v,eco_6_final,build/oit_top/stages)
+
+kit-eco-equiv: EQUIV_WORK = $(ECO_EQUIV)
+
+# Build and check the ECO levels in CI
+kit-eco-ci: kit-eco
+	$(MAKE) banned-cells kit-eco-final-timing kit-eco-equiv kit-update-bad banned-cells-bad
+
+.PHONY: kit-eco-equiv kit-eco-ci
