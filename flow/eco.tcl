@@ -6,7 +6,13 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/scenes.tcl
-read_db $build/5_route.odb
+
+# Mend in two rounds, each on the database that the one before routed, because a net that a round
+# routes again can come out longer than its global route: after one round the top still had a net at
+# 416 ps of slew at SS against 320 ps.
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_eco"}]
+read_db $build/$input.odb
 set ::clock_tree_built 1
 
 # Define the scenes and read the extracted wires before the constraints, as sign-off does. The port
@@ -15,7 +21,7 @@ set ::clock_tree_built 1
 # loaded, and before the wires, they picked a register 44 ps early at SS on the top, and the stage
 # read 26 ps of setup on the input ports that sign-off did not find.
 define_corner_scenes
-read_spef $build/5_route.spef
+read_spef $build/$input.spef
 source [file dirname [info script]]/timing.tcl
 set_propagated_clock [all_clocks]
 
@@ -35,10 +41,12 @@ set setup_before [worst_slack max]
 set hold_before [worst_slack min]
 source [file dirname [info script]]/port_buffers.tcl
 set unbuffered [llength [unbuffered_inputs]]
-if {$setup_before >= 0 && $hold_before >= 0 && $unbuffered == 0} {
+set slew_misses [sta::max_slew_violation_count]
+puts "ECO: $slew_misses pins over their slew limit, $unbuffered inputs without a buffer"
+if {$setup_before >= 0 && $hold_before >= 0 && $unbuffered == 0 && $slew_misses == 0} {
   puts "ECO: nothing to mend (setup $setup_before ps, hold $hold_before ps), the routed database goes on unchanged"
-  file copy -force $build/5_route.odb $build/5_eco.odb
-  file copy -force $build/5_route.spef $build/5_eco.spef
+  file copy -force $build/$input.odb $build/$output.odb
+  file copy -force $build/$input.spef $build/$output.spef
   exit
 }
 
@@ -66,9 +74,10 @@ if {![info exists ::env(ECO_HOOK)]} {
 source $::env(ECO_HOOK)
 global_route -start_incremental
 
-# Repair on the extracted wires. The repair estimates only the nets that it changes. The options of
-# the tool include keep setup repair to the cells' places and hold repair to the ends that miss the
-# margin, so that few nets have to be routed again.
+# Repair slew, then timing, on the extracted wires. The repair estimates only the nets that it changes.
+# The options of the tool include keep setup repair to the cells' places and hold repair to the ends
+# that miss the margin, so that few nets have to be routed again.
+repair_design -slew_margin 5
 repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
 repair_timing -hold -hold_margin $hold_margin {*}$eco_hold_options
 repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
@@ -127,26 +136,26 @@ foreach net [$block getNets] {
 }
 set removed [expr {[dict size $cells_before] - ([llength [$block getInsts]] - $added)}]
 puts "ECO: $added cells added, $changed resized or moved, $removed removed, $rerouted nets to route again"
-global_route -end_incremental -guide_file $build/5_eco.guide -congestion_report_file $build/5_eco_congestion.rpt
+global_route -end_incremental -guide_file $build/$output.guide -congestion_report_file $build/${output}_congestion.rpt
 
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $build/5_eco_drc.rpt -droute_end_iter 64
-set report [open $build/5_eco_drc.rpt]
+  -output_drc $build/${output}_drc.rpt -droute_end_iter 64
+set report [open $build/${output}_drc.rpt]
 puts "Router violations left: [regexp -all {violation type} [read $report]]"
 close $report
 
 # Save the routes before extraction, which drops the router's patches
-write_db $build/5_eco.odb
-write_def $build/5_eco.def
+write_db $build/$output.odb
+write_def $build/$output.def
 
 # Time the mended design on extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_eco.spef
-read_spef $build/5_eco.spef
+write_spef $build/$output.spef
+read_spef $build/$output.spef
 puts "Timing after the ECO"
 report_scene_slack
 report_port_registers
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
-  > $build/5_eco_paths.rpt
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $build/5_eco_paths.rpt
+  > $build/${output}_paths.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $build/${output}_paths.rpt

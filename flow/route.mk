@@ -9,9 +9,13 @@ build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/scenes.tcl flow/port_bu
 build/%/5_route.odb: build/%/4_cts.odb flow/route.tcl flow/scenes.tcl flow/port_buffers.tcl
 	$(call PNR_STAGE,$*,route,$(ROUTE_VARIABLES))
 
-# Mend the last timing misses on the routed database. A level without a miss goes on unchanged.
-build/%/5_eco.odb: build/%/5_route.odb flow/eco.tcl flow/scenes.tcl flow/port_buffers.tcl
-	$(call PNR_STAGE,$*,eco,$(ROUTE_VARIABLES))
+# Mend the last timing and slew misses on the routed database, in two rounds. A level without a miss
+# goes on unchanged.
+build/%/5_eco_1.odb: build/%/5_route.odb flow/eco.tcl flow/scenes.tcl flow/port_buffers.tcl
+	$(call PNR_STAGE,$*,eco,$(ROUTE_VARIABLES) ECO_INPUT=5_route ECO_OUTPUT=5_eco_1,_1)
+
+build/%/5_eco.odb: build/%/5_eco_1.odb
+	$(call PNR_STAGE,$*,eco,$(ROUTE_VARIABLES) ECO_INPUT=5_eco_1 ECO_OUTPUT=5_eco,_2)
 
 build/%/6_final.odb: build/%/5_eco.odb flow/finish.tcl flow/merge_gds.py
 	$(call PNR_STAGE,$*,finish)
@@ -41,7 +45,7 @@ finish-top: build/oit_top/final.gds
 
 .PHONY: cts-bank route-bank eco-bank finish-bank cts-top route-top eco-top finish-top
 
-.PRECIOUS: build/%/4_cts.odb build/%/5_route.odb build/%/5_eco.odb build/%/6_final.odb
+.PRECIOUS: build/%/4_cts.odb build/%/5_route.odb build/%/5_eco_1.odb build/%/5_eco.odb build/%/6_final.odb
 
 # Draw the routed levels into runs/
 runs/%_route.png: build/%/final.def flow/pictures.tcl
