@@ -20,18 +20,28 @@ Levels and units
    * - Level
      - Copies
      - Units
-     - Synthesized cells (planned)
+     - Synthesized cells
    * - ``oit_bank``
      - 4 (``u_bank0`` to ``u_bank3``)
      - port registers, lane input buffers, tile directory, fill queue, fill engine, eviction engine,
        index FIFO, four lanes, node arbiter
-     - 50,000
+     - 41,826
    * - ``oit_top``
      - 1
      - input stage, crossbar with 16 lane FIFOs, port stages, allocation counter, write-out queue, two
        write ports, ``oit_control`` (AXI4 master, AHB-Lite slave, registers, crossings, flush and restart
        sequencing)
-     - 60,000
+     - 84,911
+
+The counts are those of the sign-off runs' synthesis (the bank 41,826 after its scan swap, the top 84,911
+after the queue storage became one register an entry). The plan had put 50,000 and 60,000. The top came out
+larger because its storage is flops: the 16 lane FIFOs of eight 88-bit entries and the AXI master's beat
+buffers put about 24,000 of its 34,000 registers behind per-entry clock gates. The bank came out
+smaller because its entries and node slots live in register files.
+
+As placed, without fill and taps, a bank has 50,207 instances and 18 register files, and the top 123,370
+and 20 register files (runs B8 and T12), so the block has 324,198 instances and 92 macros against the
+260,000 instances planned. Clock tree, repair and hold cells make up most of the difference.
 
 The sizing parameter is ``LANES_PER_BANK`` in ``oit_pkg``. It is 4. Only 4 and 2 are legal, because the
 lane is chosen by pixel bits (x and y at 4, x alone at 2). It drops to 2 only if the first synthesis puts a

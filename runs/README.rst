@@ -261,8 +261,119 @@ the run did not measure the figure.
      - --
      - --
      - --
+   * - R-B6
+     - bank
+     - closure B6
+     - final, GDS
+     - +87.6
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - --
+   * - R-T10
+     - top
+     - closure T10
+     - final, GDS
+     - -54.1
+     - -981
+     - +2.3
+     - --
+     - 0
+     - --
+   * - R-B7
+     - bank
+     - closure B7
+     - final, GDS
+     - +28.3
+     - 0
+     - +9.0
+     - --
+     - 0
+     - --
+   * - R-T11
+     - top
+     - closure T11
+     - final, GDS
+     - -20.9
+     - -173
+     - +7.8
+     - --
+     - 0
+     - --
+   * - R-B8
+     - bank
+     - closure B8
+     - final, GDS
+     - +74.1
+     - 0
+     - +13.4
+     - --
+     - 0
+     - --
+   * - R-T12
+     - top
+     - closure T12
+     - final, GDS
+     - +7.5
+     - 0
+     - +3.5
+     - --
+     - 0
+     - --
+   * - E-T13
+     - top
+     - closure T13
+     - ECO in two rounds on T12, final
+     - +9.6
+     - 0
+     - +8.2
+     - --
+     - 0
+     - --
+   * - G1
+     - top
+     - plan, Power
+     - drop study on T9's placement
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - C1
+     - top
+     - closure C1
+     - tree trials on T9, global route
+     - -28.7
+     - --
+     - +5.6
+     - --
+     - --
+     - --
+   * - F4
+     - both
+     - closure F4
+     - flat timing of T12 and B8
+     - +7.3
+     - 0
+     - +3.3
+     - --
+     - --
+     - --
+   * - K1
+     - both
+     - kit_eco
+     - kit-update ECO on B8 and T12
+     - +4.6
+     - 0
+     - +8.0
+     - --
+     - 0
+     - --
 
 Overflow counts tracks over the global router's adjusted capacity; from R-B4 and R-T4 on, every such edge
 still has free tracks. The records are ``first_synthesis.rst``, ``placement.rst``, ``route.rst``, ``eco.rst``,
-``flat_timing.rst``, ``signoff.rst`` and, for the testbench, ``mutants.rst``. ``signoff.csv`` holds the
+``flat_timing.rst``, ``closure.rst``, ``kit_update.rst``, ``kit_eco.rst``, ``signoff.rst`` and, for the
+testbench, ``mutants.rst``. The study G1 stands in the specification's Power section. ``signoff.csv`` holds the
 figures of the last whole sign-off run of each level, written by the sign-off command.

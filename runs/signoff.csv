@@ -2,18 +2,18 @@ name,figure,value
 oit_bank,bench_fragments_per_kcycle,8000
 oit_bank,bench_workload_end_ns,3322
 oit_bank,bench_workload_start_ns,653
-oit_bank,cell_area_um2,7893.23
+oit_bank,cell_area_um2,7888.74
 oit_bank,core_area_um2,18587.8
 oit_bank,die_area_um2,19203.6
 oit_bank,excepted_endpoints,0
 oit_bank,exceptions,2
-oit_bank,hold_slack_ns,0.004698
+oit_bank,hold_slack_ns,0.0129
 oit_bank,period_ns,0.869
-oit_bank,power_mw,180.699
-oit_bank,setup_slack_ns,0.083892
+oit_bank,power_mw,180.563
+oit_bank,setup_slack_ns,0.08366
 oit_bank,synth_cells,41826
 oit_bank,timed_endpoints,56642
-oit_bank,wire_length_um,395238
+oit_bank,wire_length_um,403887
 oit_top,bench_fragments_per_kcycle,8000
 oit_top,bench_lockstep_fragments_per_kcycle,5800
 oit_top,bench_node_latency_cycles,11

@@ -128,3 +128,59 @@ was rebuilt from a clean start on this session's commits before S-T1, which repr
 layout B5 exactly (the same extracted wires) but wrote its GDS with a new header date. The bank's whole
 run S-B3 then judged that GDS and passed; the top has not been run again since. ``make signoff`` runs the
 bank's whole run and then the top's on one build, which meets this.
+
+Second closure round
+--------------------
+
+Bank, whole runs S-B4 to S-B6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All three ran ``signoff run signoff/oit_bank.toml`` on a checkout of the named commit, with the bank's
+layout of that commit's build (records in ``closure.rst``).
+
+=====  =======  ======  ========================================================  ======================
+Run    Commit   Layout  Verdict                                                   Setup, hold (FF)
+=====  =======  ======  ========================================================  ======================
+S-B4   4927e76  B7      FAIL on ``record`` only (setup slack 37.9 ps against      +37.9 ps, +9.0 ps
+                        the 83.9 ps recorded); 28 passed
+S-B5   b497093  B8      FAIL on ``record`` only (wire 403,890 um against          +83.7 ps, +12.9 ps
+                        395,240 um recorded); 28 passed
+S-B6   3b1e6ed  B8      ``SIGNOFF PASS oit_bank``, 28 passed, ``--record``        +83.7 ps, +12.9 ps
+=====  =======  ======  ========================================================  ======================
+
+S-B6 took 28 minutes at ``-j 4`` beside the top's run. Its figures: power 180.6 mW at TT on the
+workload, 41,826 synthesized cells, 56,642 timed endpoints, cell area 7,888.7 um2, wire 403,890 um.
+The record check of S-B4 and S-B5 compares each figure with ``signoff.csv`` within a tolerance, so a
+new layout needs a run with ``--record``.
+
+Top, whole run S-T2 (stopped)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/oit_top.toml -j 8 --record`` on commit 3b1e6ed, layout T12 with bank B8, the same
+build as S-B6. The machine's memory ran out 76 minutes in, while a clean-checkout CI run and an ECO trial
+ran beside it, and the kernel stopped the sign-off process (18.7 GB)::
+
+    Out of memory: Killed process 8211 (python3) total-vm:22542644kB, anon-rss:18665444kB
+
+It gave no verdict. The 17 checks that had ended:
+
+=========================  ========================================================================
+Check                      Result
+=========================  ========================================================================
+lock, size, design,        pass
+structure, bench,
+coverage, crossings,
+gatesim, grid, placement,
+parasitics, corners
+equiv                      pass, 6 of 6 (the bank scan inputs now match the synthesized netlist)
+rtl                        pass, 6 of 6 (34,163 registers compared; it compared nothing in S-T1)
+mutants                    pass, 2 of 2 (27 of 30 and 19 of 20 caught)
+slack                      pass, 48 of 48, every mode and corner
+electrical                 fail, 7 of 13: one net over the slew limit at every corner
+                           (``_100632_/A`` 502.9 ps at SS, limit 320 ps; its driver
+                           ``load_slew140787/Y`` 325.3 ps); the input port buffers and the
+                           register files' clock buffers passed
+=========================  ========================================================================
+
+Power, IR drop, LVS, DRC, macros, routing, the constraint checks and the levels check did not run. The
+electrical miss led to the ECO stage's slew repair and second round (T13, commit 24d9d23).

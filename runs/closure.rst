@@ -1,0 +1,125 @@
+Closure round after S-T1
+========================
+
+Whole sign-off run S-T1 failed the top on equivalence, the RTL check, IR drop and electrical rules, with
+timing met. This round mended those items in the RTL and the flow, and rebuilt both levels from clean
+several times. Each rebuild of the top moved its timing by tens of picoseconds, because the tree and the
+repair on the global routes react strongly to small changes in the netlist and the placement.
+
+Changes
+-------
+
+- The queue storage of ``oit_lane_fifo`` and ``oit_axi_queue`` became one register an entry (commit
+  b990e98). The RTL check then ran; the top's synthesized netlist grew from 84,887 to 84,911 cells.
+- Each top scan chain enters its bank from the ``scan_in`` port and runs the top's flops after the bank's
+  ``scan_out`` (0425f01).
+- Each register file's clock buffer has at least a BUFx6f's drive, slew repair keeps 5% of the limit
+  in hand, and every stage gives each input port its buffer back after its repairs (f44e8be, ca41302).
+- The register files have M5 to M7 straps of their own, and M8 and M9 stand every 10.8 um (c149e92,
+  study G1 in the plan's Power section).
+- After the tree, the scan chains run by clock gate and leaf, and each bank's clock pin hangs on the
+  branch of its port registers (73b024d, study C1 below).
+
+Runs
+----
+
+======  =====  ==========================================  ===========  ===========  ==========  =====
+Run     Level  Change                                      Route stage  After ECO    Port regs   DRC
+                                                           SS setup     SS setup,    from mean
+                                                                        FF hold      (SS)
+======  =====  ==========================================  ===========  ===========  ==========  =====
+B6      bank   macro clock buffers BUFx6f halfway          +39.5        +39.5, +11.2 7.9 ps      0
+               (first try), then at least BUFx6f at        +87.6        +87.6, +9.3  7.9 ps      0
+               the leaf
+T10     top    all changes above but the last two          -186.2       -54.1, +2.3  13.3 ps     0
+B7      bank   setup repair keeps every buffer             +28.3        +28.3, +9.0  --          0
+T11     top    on B7                                       -80.6        -20.9, +7.8  51.1 ps     0
+B8      bank   input buffers given back, chains by leaf    +74.1        +74.1, +13.4 --          0
+T12     top    on B8, bank clocks on their port branches   -114.1       +7.5, +3.5   20.4 ps     0
+T13     top    T12's route, ECO stage repairs slew too,    -114.1       +9.6, +8.2   --          0
+               in two rounds
+======  =====  ==========================================  ===========  ===========  ==========  =====
+
+The first try at the bank's register-file clock buffers put a BUFx6f halfway between a BUFx16f leaf and
+the macro, which made the register files' clock 80 ps late (the critical path started at 326 ps against
+243 ps at its capture register), so the buffer now keeps the leaf's place and at least its size.
+
+T10 met setup after the tree (-3.2 ps) but read -240 ps on the global routes, on paths from
+``u_corridor_stage3`` into ``u_port_stage3`` whose launch clock arrived 164 ps after the capture clock.
+Setup repair reached -30 ps and was then taken back whole, because it cost hold on scan hops::
+
+    [INFO RSZ-9930] The repair is taken back (WNS -160.098, TNS -27247.2, area +4.4%): it cost hold slack.
+
+T11's repair kept its buffers and ended at -20.9 ps on ``frag_data`` inputs into
+``u_input_stage.beat_port``, whose registers were clocked 104 ps before the reference register of the
+port budgets (port registers 51 ps from the mean, against 30 ps allowed).
+
+T12 reordered the chains and moved the bank clock pins. Its global routes missed setup by 114 ps and hold
+by 83 ps at FF; the ECO stage mended both (1,857 cells added, 1,749 resized or moved, 5,855 nets routed
+again) and left +7.5 ps at SS and +3.5 ps at FF, with no router violation.
+
+Whole sign-off run S-T2 of T12 failed the slew limit on one net, a BUFx2 that slew repair had put on a
+net that the router then ran long::
+
+    fail slew/func/SS: 2 pins over; worst _100632_/A 0.5029 ns (at most 0.32), load_slew140787/Y 0.3253 ns
+
+The flow's own count on T12 was four pins over. T13 reruns the ECO stage on T12's route with slew repair
+first and a second round on what the first routed: round 1 mended 28 slew pins and the timing
+(1,467 cells added), but its rerouting left a new net at 416 ps; round 2 mended the two pins left
+(11 cells added). T13 has no pin over its slew limit by the flow's count, meets timing in both modes
+(+9.6 ps setup at SS, +8.2 ps hold at FF) and has no router violation. No whole sign-off run has judged
+T13 yet.
+
+Clock tree study C1
+-------------------
+
+The study read T9 (the layout of S-T1) and tried cures at the tree stage, judged after the tree and on
+the global routes of that placement:
+
+=====================  =========  =========  =========  ==========  ==========  ==========
+Figure                 stock,     by leaf,   and bank   stock,      by leaf,    and bank
+                       tree       tree       pins,      global      global      pins,
+                                             tree                               global
+=====================  =========  =========  =========  ==========  ==========  ==========
+Cells                  128,177    117,397    116,664    138,026     125,106     123,000
+Hold cells             19,887     9,883      9,164      27,677      15,365      12,200
+Scan-hop hold cells    10,983     153        155        13,413      240         210
+Bank-output hold cells 1,683      1,840      625        5,596       5,888       4,133
+SS setup, FF hold      8.9, 8.0   2.0, 8.2   5.0, 8.0   -162.7, 6.8 -101.9,     -28.7, 5.6
+                                                                    -24.7
+=====================  =========  =========  =========  ==========  ==========  ==========
+
+Half of T9's hold cells served scan hops: chains stitched along a walk before the tree join the same bit
+of neighbouring entries, which sit under different clock gates, and 11,404 of 11,659 buffered hops crossed
+gates. Most of the rest served bank outputs into port registers 15 levels down another branch than the
+bank's clock pin, which routing made 60 to 70 ps later than the tree had priced. Hold cells here count HB
+cells and cells named ``hold*``; about 6,100 of T9's were HB cells that setup repair chose.
+
+In the routed T12 the top has 123,370 placed cells (fill and taps aside), 6,855 cells named ``hold*``
+(5.6%) and 11,313 HB cells of any name (9.2%), against 136,267, 19,215 and 25,344 in T9. With the four
+banks (50,207 placed cells each) the block has 324,198 placed cells.
+
+A trunk from a root near the centre of the loads was not tried, because a tree built with ``-clk_nets``
+does not balance the branches behind clock gates, and 70% of the top's registers sit behind gates.
+
+Project checks on T12 and B8
+----------------------------
+
+=================================  ===========================================================
+Check                              Result
+=================================  ===========================================================
+Final timing gate, both levels     pass (top +7.5 ps SS setup, +3.5 ps FF hold; bank +74.1 ps,
+                                   +13.4 ps), every mode and corner, 0 router violations
+Scan shift                         pass, 4 bank chains and 17 top chains (5,439 to 5,441 flops
+                                   with the bank's)
+Four-state, SLVT                   pass
+Flat timing F4                     pass: func SS setup +7.3 ps, FF hold +3.3 ps; shift SS setup
+                                   +174.1 ps
+RTL and equivalence checks (top)   pass, ``signoff run --only rtl,equiv``
+=================================  ===========================================================
+
+Not done
+--------
+
+- The kit-update margin on T12 was not measured before the whole sign-off run.
+- Decap cells were not added.

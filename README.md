@@ -9,48 +9,53 @@ register-file macros.
 
 ![Routed top level with its four banks](runs/oit_top_route.png)
 
-The bank is signed off: its whole sign-off run gave `SIGNOFF PASS`. The top is **not signed off**: its whole
-sign-off run gave `SIGNOFF FAIL`, with timing met in every mode and corner; its results are in
-[runs/signoff.rst](runs/signoff.rst) and its open items are listed in `signoff/pending`. Both levels
-are synthesized, placed, clock-tree built, routed and mended by an ECO stage at full size to GDS with no router
-violation. The RTL is frozen at commit 130332e (see "RTL freeze" in the specification). The specification is
-[doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the
-review table is [doc/design_review.rst](doc/design_review.rst). Every run is listed in
-[runs/README.rst](runs/README.rst).
+The bank is signed off: its whole sign-off run S-B6 gave `SIGNOFF PASS` (layout B8, commit 3b1e6ed). The
+top is **not signed off**. Its whole run on the same build, S-T2, was stopped by the machine's memory after
+17 checks: equivalence, the RTL comparison, mutants and timing in every mode and corner passed, and the
+electrical check failed on one net over the slew limit. The flow now repairs slew in its ECO stage (layout
+T13), which no whole run has judged yet. The results are in [runs/signoff.rst](runs/signoff.rst) and
+[runs/closure.rst](runs/closure.rst), and open items are listed in `signoff/pending`. Both levels are
+synthesized, placed, clock-tree built, routed and mended by an ECO stage at full size to GDS with no router
+violation. The late kit update is applied by a script and an ECO stage at both levels
+([runs/kit_eco.rst](runs/kit_eco.rst)); its sign-off has not run. The RTL is frozen at commit 130332e (see
+"RTL freeze" in the specification). The specification is [doc/plan.rst](doc/plan.rst), the ports and
+registers are in [doc/interface.rst](doc/interface.rst), chip integration is described in
+[doc/integration.rst](doc/integration.rst), and the review table is
+[doc/design_review.rst](doc/design_review.rst). Every run is listed in [runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
-Figures after routing are the router's own, on extracted wires in layout mode, unless a sign-off run is named.
-Every figure that touches a register file rests on its typical-only timing view and is an estimate. The bank's
-layout is route run B5; the top's is T9, the ECO stage on route run T8, both built by commit d1578a8.
+Figures after routing are the flow's own, on extracted wires, unless a sign-off run is named. Every figure
+that touches a register file rests on its typical-only timing view and is an estimate. The bank's layout
+is B8 and the top's T13 (T12's route with the ECO stage of commit 24d9d23).
 
 | Target | Limit | Measured | Where it comes from |
 |---|---|---|---|
-| Clock at SS, 5% OCV, bank | 869 ps, slack >= 0 | +83.9 ps setup | whole sign-off run S-B2 on B5, commit 130332e |
-| Hold at SS and FF, bank | slack >= 0 | +4.7 ps (FF) | whole sign-off run S-B2 on B5, commit 130332e |
-| Clock at SS, 5% OCV, top | 869 ps, slack >= 0 | +7.7 ps setup in sign-off (+10.3 ps by the router) | whole sign-off run S-T1 on T9, commit d1578a8 |
-| Hold at SS and FF, top | slack >= 0 | +6.6 ps at FF in sign-off (+8.0 ps by the router) | whole sign-off run S-T1 on T9, commit d1578a8 |
-| Flat timing, top with four banks | slack >= 0 | setup +26.7 ps; **hold -6.6 ps** at FF on 28 input port paths, whose budget counts from a mean that takes in the banks' registers | flat timing run F3 on T9 and B5, commit d1578a8 |
-| Port registers from the mean clock arrival | 30 ps | bank 8.4 ps, top 28.1 ps | whole sign-off runs S-B2 and S-T1 |
-| Router DRC, overflow | none | 0 markers at both levels; every global-route edge has free tracks | route runs B5, T8 and ECO run T9 |
-| SLVT share | at most 25% of cells | bank 2.6%, top 11.8%, all levels 6.3% | `make slvt-check` on the final netlists of B5 and T9, commit d1578a8 |
-| Static IR drop | 1.0% bank, 2.0% top | bank 0.64% (VDD), 0.62% (VSS); **top 2.98% (VDD), 2.91% (VSS)** at a register file in the hub | whole sign-off runs S-B2 and S-T1 |
-| Power | | bank 180.7 mW, top 238.3 mW (an estimate: its banks and register files count only as their views state) at TT on the testbench workload | whole sign-off runs S-B2 and S-T1 |
-| Fragment to node latency | at most 14 cycles | 11 cycles (bank 2 and 3; 9 at banks 0 and 1) | testbench run `latency`, sign-off bench check, commit f0b6dcd |
-| Sustained throughput | at least 7,600 fragments per kcycle | 8,000 | testbench run `workload`, commit f0b6dcd |
-| Lockstep throughput | about 6,000 (node-path bound) | 5,800 | testbench run `lockstep`, commit f0b6dcd |
-| Mutants caught | 85% of 30, 70% of 20 | bank 28 of 30 and 19 of 20; **top 24 of 30** and 18 of 20 | `runs/mutants.rst`, commit b742868 |
-| Synthesized cells | bank 100,000 and top 120,000 planned | bank 41,826, top 84,887 | whole sign-off runs S-B2 and S-T1 |
-| Late kit update by ECO | no banned cell, all targets on the new capacitance | not started | |
+| Clock at SS, 5% OCV, bank | 869 ps, slack >= 0 | +83.7 ps setup | whole sign-off run S-B6 on B8, commit 3b1e6ed |
+| Hold at SS and FF, bank | slack >= 0 | +12.9 ps (FF) | whole sign-off run S-B6 |
+| Clock at SS, 5% OCV, top | 869 ps, slack >= 0 | +9.6 ps setup (T13, flow's final timing); T12 passed the slack check of S-T2 in every mode and corner | `make final-timing`, commit 24d9d23; run S-T2 |
+| Hold at SS and FF, top | slack >= 0 | +8.2 ps at FF (T13, flow's final timing) | `make final-timing`, commit 24d9d23 |
+| Flat timing, top with four banks | slack >= 0 | setup +7.3 ps (func, SS), hold +3.3 ps (FF), counted from the top's own reference register | flat timing run F4 on T12 and B8, commit 56df350 |
+| Port registers from the mean clock arrival | 30 ps | bank 7.9 ps, top 20.4 ps (SS) | route runs B8 and T12 |
+| Router DRC, overflow | none | 0 markers at both levels; every global-route edge has free tracks | B8, T13 |
+| Slew limit | 320 ps | T12: one net at 502.9 ps in S-T2; T13: no pin over, by the flow's count | S-T2; ECO stage of T13 |
+| SLVT share | at most 25% of cells | bank 3.2%, top 13.4%, all levels 7.1% | `make checks` on B8 and T12 |
+| Static IR drop | 1.0% bank, 2.0% top | bank within 1.0% (S-B6); top 0.63% at the register files and 1.24% at the banks by the flow's own analysis with each bank at 181 mW (study G1); sign-off: see runs/signoff.rst | S-B6, study G1 |
+| Power | | bank 180.6 mW at TT on the workload, 113.9 mW of it in its 18 register files, whose views charge every clock edge | S-B6 |
+| Fragment to node latency | at most 14 cycles | 11 cycles (bank 2 and 3; 9 at banks 0 and 1) | testbench run `latency`, sign-off bench check |
+| Sustained throughput | at least 7,600 fragments per kcycle | 8,000 | testbench run `workload` |
+| Lockstep throughput | about 6,000 (node-path bound) | 5,800 | testbench run `lockstep` |
+| Mutants caught | 85% of 30, 70% of 20 | bank 28 of 30 and 19 of 20; top 27 of 30 and 19 of 20 | S-B6, S-T2 |
+| Synthesized cells | 110,000 a level at most | bank 41,826, top 84,911 | S-B6, synthesis of commit b990e98 |
+| Placed instances | about 260,000 and 92 macros | 324,198 (four banks of 50,207 and the top's 123,370, fill and taps aside) and 92 register files | B8, T12 |
+| Hold cells at the top | under 10% of its cells | 6,855 cells named hold (5.6% of 123,370), 11,313 delay cells of any name (9.2%); T9 had 19,215 and 25,344 | T12, study C1 |
+| Kit-update margin (corridor, write-out) | 43 ps kept | crossbar to bank 83.4 ps, **corridor 34.4 ps, write-out 15.9 ps** | `make kit-margin` on T12 |
+| Late kit update by ECO | no banned cell, all targets on the new capacitance | no banned cell at either level; the bank needs no change (+65.3 ps), the top's ECO adds 79 cells and resizes 140 (+4.6 ps setup, +8.0 ps hold); its sign-off has not run | `make kit-eco` on B8 and T12 |
+| CI time from a clean clone | under 60 minutes | 35 min 53 s, beside a sign-off run | `.ci/run` on commit 24d9d23 |
 
-The top's whole sign-off run S-T1 left these items open, each listed with its figure in `signoff/pending`:
-the levels check, which wants the bank's own whole run on the same build as the top's (`make signoff` does
-that), static IR drop in the hub, the slew of one register-file clock buffer and four input ports without a buffer,
-16 bank scan inputs that the scan stitch drives from the top's flops (equivalence with the synthesized
-netlist), 24 of 30 mutants caught, and the RTL comparison, which the sign-off command cannot read for the
-clock-gated queue storage (a `tool:` row; `make equiv` proves the netlists equal to the RTL in its stead).
-Flat timing leaves 28 input port paths 6.6 ps short of hold at FF against a mean that takes in the banks'
-registers. The late kit update has not been started.
+Open, each with its figure in `signoff/pending` or above: a whole top sign-off run on one build with the
+bank's (S-T2 was stopped), the kit-update margin of the corridor and write-out paths, and the ECO's
+sign-off, whose bank run the frozen check cannot judge (a `tool:` row) and whose top run was not made.
 
 `LANES_PER_BANK` stays at 4: no level comes near 110,000 synthesized cells, and at 4 the design holds its 92
 register-file macros.
@@ -64,14 +69,16 @@ counts as signed off; items not met yet are listed in `signoff/pending`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the lock, design, testbench, coverage and mutant checks of sign-off, the unit testbenches, synthesis, placement, clock trees and routing of both levels at full size to GDS, the floorplan, scan, four-state and SLVT checks, equivalence of the netlists with the RTL, the early sign-off of both placed levels, and the macro, grid, routing and slack checks on both routed levels; after the layout, the routed top's checks (over an hour) run beside the rest, and the whole target takes about two hours |
+| `make ci` | the test command: the lock, design, testbench, coverage and mutant checks of sign-off, the unit testbenches, synthesis, placement, clock trees and routing of both levels at full size to GDS, the floorplan, scan, four-state and SLVT checks, equivalence of the netlists with the RTL, the early sign-off of both placed levels, the bank's routed checks, the final timing and layout gate of both levels in every mode and corner, and the kit update with its ECO of both levels, their banned-cell count, final timing and equivalence; about 36 minutes from a clean clone |
 | `make bench` | the twelve testbench runs on the RTL |
 | `make unit` | the unit testbenches of the lane, bank, top datapath and control |
 | `make synth`, `make place`, `make route` | synthesis, placement, and clock tree through GDS of both levels into `build/` |
 | `make checks` | scan shift simulation through every chain, four-state reset simulation and SLVT share |
 | `make equiv` | equivalence of the synthesized and routed netlists with the RTL |
+| `make final-timing` | timing of both routed levels in every mode and corner, with their routing, supply and macro checks |
 | `make flat-timing` | flat timing of the routed top with its four bank copies, in both modes at SS and FF |
-| `make signoff` | every level rebuilt to GDS, the project's checks, flat timing, and the whole sign-off run of the bank and then of the top (outside CI; about three hours) |
+| `make kit-eco`, `make handoff` | the late kit update and its ECO of both levels; the views of the frozen levels and of their ECO |
+| `make signoff` | every level rebuilt to GDS, the project's checks, final and flat timing, the kit-update margin, and the whole sign-off run of the bank and then of the top (outside CI; about three hours, and about 20 GB of memory for the top's run alone) |
 | `make model` | the protocol models (outside CI; needs the `rumur` package) |
 
 CI runs `.ci/run`, which installs the system packages it uses and calls `make ci`. Make `build/` a link to a
@@ -88,7 +95,8 @@ folder outside the checkout if you want results to survive a fresh checkout.
 | `constraints/` | SDC by level, in functional and scan-shift mode |
 | `flow/` | floorplan, pins, macros, power grid, scan, placement, clock tree, routing and finishing scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `scripts/` | the project's own checks (floorplan, scan shift, four-state, SLVT) |
-| `doc/` | specification, interface, design review |
+| `signoff/` | sign-off configurations of the frozen levels and their ECO, the locked limits and the pending list |
+| `eco/` | the late kit update, its ECO stage, the ECO's checks and the hand-off views |
+| `scripts/` | the project's own checks (floorplan, scan shift, four-state, SLVT, final timing gate, flat timing, kit-update margin, banned cells) and the drop map picture |
+| `doc/` | specification, interface, integration guide, design review |
 | `runs/` | run records and layout pictures |
