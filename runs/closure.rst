@@ -118,6 +118,26 @@ Flat timing F4                     pass: func SS setup +7.3 ps, FF hold +3.3 ps;
 RTL and equivalence checks (top)   pass, ``signoff run --only rtl,equiv``
 =================================  ===========================================================
 
+Bank power by kind
+------------------
+
+Whole run S-B6 gives the bank 180.6 mW at TT over the workload's window. Its per-instance table adds up
+to 142.6 mW; the rest is not assigned to instances there. By kind, from that table:
+
+===============================  ==========  =========
+Kind                             Power       Cells
+===============================  ==========  =========
+register files (18)              113.9 mW    18
+sequential (scan flops)          19.0 mW     13,242
+clock tree and gates             7.4 mW      329
+combinational                    2.3 mW      36,618
+===============================  ==========  =========
+
+The register files dominate because their typical views charge 1.345 pJ on every edge of both clock
+pins, which run free on the tree, so each costs about 6.3 mW whether it is accessed or not. The bank has
+no clock gates: all 13,242 of its flops sit on the free tree, so gating cuts none of its clock power.
+The plan's estimate of 60 mW a bank took 2 mW a register file.
+
 Not done
 --------
 
