@@ -47,6 +47,11 @@ if {$setup_before >= 0 && $hold_before >= 0 && $unbuffered == 0 && $slew_misses 
   puts "ECO: nothing to mend (setup $setup_before ps, hold $hold_before ps), the routed database goes on unchanged"
   file copy -force $build/$input.odb $build/$output.odb
   file copy -force $build/$input.spef $build/$output.spef
+  # The copy keeps its source's date, cut to the second, which would leave it older than its source
+  # and start this stage again at every make
+  set now [clock seconds]
+  file mtime $build/$output.odb $now
+  file mtime $build/$output.spef $now
   exit
 }
 
