@@ -371,6 +371,26 @@ the run did not measure the figure.
      - --
      - 0
      - --
+   * - F5
+     - both
+     - closure, rebuild of 9a556f5
+     - flat timing of T13 and B8
+     - +9.6
+     - 0
+     - +8.1
+     - --
+     - --
+     - --
+   * - K2
+     - both
+     - closure, rebuild of 9a556f5
+     - kit-update ECO on B8 and T13
+     - +2.6
+     - 0
+     - +8.1
+     - --
+     - 0
+     - --
 
 Overflow counts tracks over the global router's adjusted capacity; from R-B4 and R-T4 on, every such edge
 still has free tracks. The records are ``first_synthesis.rst``, ``placement.rst``, ``route.rst``, ``eco.rst``,

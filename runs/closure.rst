@@ -143,3 +143,65 @@ Not done
 
 - The kit-update margin on T12 was not measured before the whole sign-off run.
 - Decap cells were not added.
+
+Rebuild of commit 9a556f5
+-------------------------
+
+The build folder was empty at the start of this round, so ``make route -j2`` rebuilt both levels from
+commit 9a556f5 (14 minutes). It reproduced the layouts: the bank's ECO stage found nothing to mend
+(+74.1 ps setup at SS, +13.4 ps hold at FF, B8), and the top's two ECO rounds added 1,467 and 11 cells as
+in T13. ``make final-timing`` then read the top at +9.6 ps setup (func, SS) and +8.2 ps hold (FF), the
+figures of T13, so this build is T13 on B8. All figures below are of this build.
+
+=================================  ===========================================================
+Check on the rebuild               Result
+=================================  ===========================================================
+Final timing gate, both levels     pass: bank +74.1 ps setup (SS), +13.4 ps hold (FF); top +9.6 ps,
+                                   +8.2 ps; every mode and corner, 0 router violations, grid,
+                                   supply, placement and macros clean
+Floorplan checks                   pass: bank 12 and 15 items, top 17 items
+Scan shift                         pass, 4 bank chains and 17 top chains
+Four-state, SLVT                   pass
+Equivalence (``make equiv``)       synthesized and routed netlists of both levels equivalent
+Flat timing F5                     pass without ``FLAT_ALLOW_NEGATIVE``: func SS setup +9.6 ps,
+                                   FF hold +8.1 ps; shift SS setup +174.0 ps, FF hold +8.1 ps;
+                                   bank 3's copy +48.5 ps setup, the others +79.0 ps
+Kit-update ECO K2 (``make          no banned cell at either level; bank unchanged (+65.3 ps on the
+kit-eco-ci``)                      new capacitance); top from -10.7 ps to +2.6 ps setup at SS in two
+                                   rounds (64 cells added, 170 resized, 1 moved, by the kept check), +8.1 ps hold at
+                                   FF; both ECO netlists equivalent to the RTL
+=================================  ===========================================================
+
+The top's routed netlist holds 122,967 cells besides its 4 banks and 20 register files (fill, tap and
+decap cells aside), of which 6,807 are named ``hold*`` (5.5%) and 11,957 are delay cells of any name
+(9.7%).
+
+A flaw of the make rules showed on this build: when the ECO stage has nothing to mend, it copies its
+input, and the copy keeps its source's date cut to the second, so it reads as older than its source and
+make ran the bank's first ECO round again at every later call (with the same result). The stage now
+dates its copy at the time of copying (``flow/eco.tcl``).
+
+Kit-update margin on T13
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/kit_margin.tcl`` on T13 with the flow's own extraction (sign-off's was not written yet): crossbar
+to bank keeps 83.3 ps, the corridor 29.3 ps (8 endpoints under 43 ps), the write-out paths 10.1 ps (91
+endpoints under 43 ps, all from bank 1's ``tile_wdata``, ``node_data`` and ``node_index`` outputs into
+``u_port_stage1``). Reading the worst paths gives their causes:
+
+- Write-out: the path from ``u_bank1/tile_wdata[101]`` carries eight hold cells (seven HB2 and HB4
+  delay cells) worth 750 ps at SS. At FF the same path keeps +144.7 ps of hold slack, where about
+  110 ps of delay would meet hold: the hold repair of an earlier stage put in more than twice what the
+  routed layout needs, and no later stage takes delay cells out. Underneath lies a clock skew that
+  changes with the corner: bank 1's clock pin is reached at 132 ps at SS (late, setup) and 89 ps at
+  FF (early, hold), the port stage's register at 567 ps and 425 ps. The bank's clock-to-output (497 ps at SS, 224 ps at FF) scales with
+  the cells, the top's wire-heavy tree much less, so hold at FF needs delay that setup at SS pays for
+  about twice over.
+- Corridor: the net from ``u_input_stage.beat_data[756]`` runs through five BUFx2 repeaters in series
+  that timing repair strung along its fanout, and ends on a BUFx2 that drives 20.4 fF at 134 ps slew
+  into ``u_port_stage3``; the launch clock arrives 38 ps after the capture clock.
+
+The cures that these causes point to, none of them tried yet: give back the excess delay on the
+write-out paths in the ECO stage (smaller delay cells where FF hold keeps more than its margin),
+bring the port stages' clock closer to the banks' clock pins, and size or remove the serial repeaters on
+the corridor nets. Each changes the top's layout, so each needs a new whole sign-off run.

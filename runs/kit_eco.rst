@@ -217,3 +217,34 @@ Not run or not checked
 - The stage's cure for DRT-1231, which no run met.
 - The targets are named ``kit-eco-bank``, ``kit-eco-top`` and ``kit-eco``, because ``eco-bank`` and
   ``eco-top`` already build the frozen levels' ECO stage in ``flow/route.mk``.
+
+Run K2 on T13
+-------------
+
+``make kit-eco-ci`` on the rebuild of commit 9a556f5 (bank B8, top T13). The bank again needed nothing
+(+65.3 ps setup at SS, +13.5 ps hold at FF on the new capacitance). The frozen top read -10.7 ps at SS on
+the updated kit, with 12 failing endpoints and 18 limit violations. Round 1 resized 163 cells and added
+57 (475 nets routed again); its routing left one path at -42.4 ps (``u_control.u_axi_master.tile_rdata[187]``
+into ``u_port_stage0``, behind a BUFx2 that slew repair had put on a net that the router ran long), which
+round 2 mended with a BUFx4 (7 cells added, 12 resized, 1 moved, 33 nets). The top ends at +2.6 ps setup
+(SS) and +8.1 ps hold (FF), with no banned cell at either level, both ECO netlists equivalent to the RTL,
+and ``make kit-eco-kept``::
+
+   check_kept: oit_bank: 53323 standard cells without fillers, 0 added, 0 removed, 0 resized, 0 moved
+   check_kept: oit_top: 140884 standard cells without fillers, 64 added, 0 removed, 170 resized, 1 moved
+   check_kept: oit_top: 4564 rows, 24 macros, 2782 ports compared, 0 changed
+
+Most of round 1's setup repairs on the write-out and crossbar paths swapped a hold delay cell (HB2, HB3 or
+HB4) for a buffer of the same drive, which gives back delay that the frozen layout's hold repair had put
+in beyond need (record ``closure.rst``, "Kit-update margin on T13"). The whole sign-off of either ECO
+level did not run this round.
+
+Bank ECO, partial run P-BE1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/oit_bank_eco.toml`` with ``--only`` every check but ``frozen`` and ``record`` (``-j 4``,
+beside the top's whole run S-T3, on K2): ``SIGNOFF PARTIAL oit_bank_eco``, 28 checks passed, none failed,
+in 21 minutes. On the updated kit's Liberty and extraction: setup +76.2 ps (func, SS), hold +13.2 ps
+(FF), static drop 0.64% (VDD) and 0.62% (VSS), power 180.8 mW. ``frozen`` was run on its own with
+the same build and still refuses the layout (``frozen.start is the final layout itself``), so the bank's
+ECO cannot reach ``SIGNOFF PASS``; the row ``oit_bank_eco:frozen`` stays.
