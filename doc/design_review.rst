@@ -181,48 +181,49 @@ closure round. Each case below held, and was mended as given.
      - high
      - The bank's whole run and the top's judge one build, so the top counts each bank at its own run's
        power, and the top grid is sized for 258 mA a bank.
-     - whole sign-off runs S-B6 and S-T2, drop study G1
+     - power check of S-T3 (each bank at 180.6 mW); the ir check of S-T3 still fails at the banks'
+       nodes (4.83%), listed as ``oit_top:ir``
    * - 2
      - A hub register file draws up to 13 mA through one or two 0.12 um M5 straps, 2.98% of static drop
        against 2.0%.
      - high
      - Each register file has M5 to M7 straps of its own up to M8, and M8 and M9 stand every 10.8 um.
-     - study G1, ir check of S-T2
+     - study G1; ir check of S-T3 (register files 0.61%)
    * - 3
      - The scan stitch ran each top chain through the top's flops before its bank, so the bank's scan
        inputs were driven by top flops where the RTL drives them from the ports.
      - high
      - Each chain enters its bank from its port and runs the top's flops after the bank's scan output.
-     - equiv check of S-T2, scan shift check
+     - equiv checks of S-T2 and S-T3, scan shift check
    * - 4
      - The RTL check compared nothing, because memory inference cannot map an array whose entries take
        different gated clocks.
      - medium
      - Each queue entry is a register of its own behind its clock gate.
-     - rtl check of S-T2
+     - rtl checks of S-T2 and S-T3
    * - 5
      - The top's testbench let a stuck round-robin pointer of a fill-queue arbiter and a wrong miss-tile
        load pass (24 of 30 mutants caught).
      - medium
      - The testbench bounds the fill queue's arrival order and refills tiles whose write-back is still
        outstanding.
-     - runs latency and evict, mutants check of S-T2
+     - runs latency and evict, mutants checks of S-T2 and S-T3
    * - 6
      - A register file's clock buffer copied a BUFx2 leaf (369 ps of slew), and repair left four inputs
        meeting logic straight from the pin.
      - medium
      - The buffer has at least a BUFx6f's drive, and every stage gives each input its buffer back.
-     - electrical check of S-T2
+     - electrical check of S-T3 (every slew, load and port-buffer item passes)
    * - 7
      - Flat timing counted the top's port budgets from a mean that took in the banks' registers, and read
        -6.6 ps of hold where the top's sign-off read +6.6 ps.
      - medium
      - Flat timing counts from the register that the top's own timing picks.
-     - flat timing run F4
+     - flat timing runs F4 and F5
    * - 8
      - About half of the top's hold cells served scan hops across clock gates, and most of the rest bank
        outputs into registers on another branch than the bank's clock pin.
      - medium
      - The chains run by clock gate and leaf after the tree, and each bank's clock hangs on its port
        registers' branch.
-     - study C1, route run T12
+     - study C1, route run T12, T13's count in the closure record

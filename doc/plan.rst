@@ -525,6 +525,12 @@ register file at 9.3 mW and the hub logic at 52 mW spread by cell area (study G1
      - 1.24%
      - 0.23%
 
+Whole sign-off run S-T3 on routed T13, with each bank at the 180.6 mW of its own run, confirmed the
+register files (0.61%) and the hub logic (at most 1.26%), but read 4.83% on VDD and 4.71% on VSS at the
+node of a bank, where the study read 1.24%. The cells of the top around each bank stay under 0.7%, so the
+drop lies between the top grid and the sign-off's node of the bank; its cause is open (record "Sign-off
+runs", section "Static drop at the top").
+
 The rows stay filled with plain filler cells. Decap cells are left out, because their M1 can break
 spacing to the finished wiring, and a static drop takes no benefit from them.
 

@@ -201,6 +201,12 @@ endpoints under 43 ps, all from bank 1's ``tile_wdata``, ``node_data`` and ``nod
   that timing repair strung along its fanout, and ends on a BUFx2 that drives 20.4 fF at 134 ps slew
   into ``u_port_stage3``; the launch clock arrives 38 ps after the capture clock.
 
+After S-T3, ``make kit-margin`` read the same layout on sign-off's own extraction: crossbar to bank 93.5 ps,
+corridor 38.6 ps (1 endpoint under 43 ps), write-out 13.2 ps (77 under 43 ps, again all from bank 1 into
+``u_port_stage1``). On that run the script first stopped on an input port that the extraction lists as
+a driver without wires (``cannot find the driver ahb_htrans[0] of the parasitics report``); it now
+takes a port as a driver too.
+
 The cures that these causes point to, none of them tried yet: give back the excess delay on the
 write-out paths in the ECO stage (smaller delay cells where FF hold keeps more than its margin),
 bring the port stages' clock closer to the banks' clock pins, and size or remove the serial repeaters on

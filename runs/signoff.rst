@@ -184,3 +184,92 @@ electrical                 fail, 7 of 13: one net over the slew limit at every c
 
 Power, IR drop, LVS, DRC, macros, routing, the constraint checks and the levels check did not run. The
 electrical miss led to the ECO stage's slew repair and second round (T13, commit 24d9d23).
+
+Third round: whole runs S-B7 and S-T3 on one build
+---------------------------------------------------
+
+Both runs read a checkout of commit 9a556f5 and the build that ``make route -j2`` made from an empty
+build folder on that commit (bank B8, top T13; record ``closure.rst``, section "Rebuild of commit
+9a556f5"). The bank's run ended before the top's started, and nothing large ran beside the top's run.
+
+Bank, whole run S-B7
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/oit_bank.toml -j 6 --record``: ``SIGNOFF PASS oit_bank``, 28 checks passed, in 21
+minutes, with the figures of S-B6 (setup +83.7 ps, hold +12.9 ps, power 180.6 mW, wire 403,887 um).
+
+Top, whole run S-T3
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/oit_top.toml -j 6 --record``, started after S-B7 on the same build.
+
+It took 217 minutes. Verdict: ``SIGNOFF FAIL oit_top (not signed off): 27 passed; failed: ir, electrical``;
+frozen, antenna, rebuilt, faults and record had nothing to judge. The levels check passed: the bank's
+run S-B7 had judged the very GDS that the top reads.
+
+=============  ======================================================================================
+Check          Result and the report's line
+=============  ======================================================================================
+slack          48 of 48 pass. Setup func SS / TT / FF +10.5 / +110.1 / +159.9 ps, shift SS +177.6 ps;
+               hold SS / TT / FF +22.1 / +14.3 / +5.3 ps in both modes
+electrical     13 of 14: every slew, load and port-buffer item passes; it fails only on its pending row
+               (``nothing fails under the pending row oit_top:electrical: remove the row``), which is
+               removed after this run
+ir             ``drop/VDD`` 4.83% (33.8 mV) and VSS 4.71%, limit 2%, both at the node of ``u_bank2``
+               (474.5, 55.9 um, the bank's centre); the worst node of each other bank reads 2.85% to
+               3.10%. The top's own cells read at most 1.26%, those within 100 um of bank 2's centre at
+               most 0.63%, and the register files 0.61%. See below.
+power          pass; each ``oit_bank`` counts with the 180.6 mW of its own run
+equiv, rtl     pass, 6 of 6 each
+mutants        pass (27 of 30 and 19 of 20 caught)
+=============  ======================================================================================
+
+Passed: lock, size, structure, design, bench, coverage, equiv, rtl, placement, gatesim, mutants, lvs, grid,
+drc, parasitics, slack, corners, power, crossings, exceptions, constrained, clocks, sdc, macros, routing,
+levels and goals. The routing check ended last, after 216 minutes.
+
+=======================================  ===========================================================
+Figure (run S-T3)                        Value
+=======================================  ===========================================================
+Setup slack, worst mode and corner       +10.5 ps (func, SS)
+Hold slack, worst mode and corner        +5.3 ps (FF)
+Power, TT, testbench workload            960.8 mW, each bank counted at 180.6 mW
+Static IR drop                           4.83% VDD (at ``u_bank2``), 4.71% VSS (at ``u_bank0``)
+Synthesized cells (sign-off count)       84,887 (the banks' cells not counted)
+Cell area                                20,013 um2
+Wire                                     2,505,300 um
+Timed endpoints                          148,580; 15 exceptions matching 1,314 endpoints
+=======================================  ===========================================================
+
+Power at the top
+~~~~~~~~~~~~~~~~
+
+The power check counts each bank at the 180.6 mW of the bank's own run (S-B7), 722.4 mW for the four, and
+the hub's own cells and register files at 238.4 mW, 960.8 mW in all. The table ``power/instances.tsv``
+assigns 178.6 mW of the hub's power to instances; by kind:
+
+===============================  ==========  =========
+Kind (top's own instances)       Power       Cells
+===============================  ==========  =========
+hub register files (20)          126.4 mW    20
+sequential (flops)               23.0 mW     34,362
+combinational                    19.0 mW     85,573
+clock tree                       10.2 mW     3,032
+===============================  ==========  =========
+
+The table gives each bank instance no power of its own; the check adds the bank's figure. S-T1 had
+counted 238.3 mW for the whole top, the banks at about 32 mW each from the top's own activity.
+
+Static drop at the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The drop map of S-T3's VDD (``oit_top_drop_S-T3.png``, drawn by ``scripts/drop_map.py`` from the check's
+``ir/VDD.voltage.csv``, red at 3%) shows the top grid even: the register files, which read 2.98% in S-T1,
+now read 0.61%, and the hub logic at most 1.26%. The misses lie at the banks, each a single node at
+its centre in that table. The top grid joins bank 2's M6 pins through 384 V6 arrays of six cuts on
+VDD (408 on VSS), and its M7 straps to M8 through 160 arrays of 147 cuts. From these figures, about
+1 mV would fall across the V6 cuts at 258 mA, and the cells of the top around bank 2 sit at 0.63%, so
+most of the 33.8 mV lies between the grid and the node at which the check loads the bank. Whether
+that is the bank's current crowding through its M6 pins, as the check models them, or a limit of the
+check's model of a hardened block, was not settled this round; the grid was not changed. The item is
+listed as ``oit_top:ir``.

@@ -69,7 +69,11 @@ if {[llength $drivers] != $count} {
 }
 set missing 0
 foreach name $drivers {
+  # A driver is a cell's output pin or an input port of the top
   set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
   if {$pin eq ""} {
     fail "cannot find the driver $name of the parasitics report"
   }

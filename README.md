@@ -9,15 +9,12 @@ register-file macros.
 
 ![Routed top level with its four banks](runs/oit_top_route.png)
 
-The bank is signed off: its whole sign-off run S-B6 gave `SIGNOFF PASS` (layout B8, commit 3b1e6ed). The
-top is **not signed off**. Its whole run on the same build, S-T2, was stopped by the machine's memory after
-17 checks: equivalence, the RTL comparison, mutants and timing in every mode and corner passed, and the
-electrical check failed on one net over the slew limit. The flow now repairs slew in its ECO stage (layout
-T13), which no whole run has judged yet. The results are in [runs/signoff.rst](runs/signoff.rst) and
+The bank is signed off: its whole sign-off run S-B7 gave `SIGNOFF PASS` on a build made from an empty folder at commit 9a556f5 (layout B8). The top is **not signed off**. Its whole run S-T3 on the same build gave `SIGNOFF FAIL` with 27 checks passed: timing met in every mode and corner (+10.5 ps setup, +5.3 ps hold), and equivalence, the RTL comparison, mutants, LVS, DRC, routing, macros and the levels check passed. It failed the static drop check (4.83% on VDD, 4.71% on VSS, limit 2%, at the node of a bank, with each bank counted at its own run's 180.6 mW), and the electrical check only on a pending row that nothing failed under any more, which is now removed. The results are in [runs/signoff.rst](runs/signoff.rst) and
 [runs/closure.rst](runs/closure.rst), and open items are listed in `signoff/pending`. Both levels are
 synthesized, placed, clock-tree built, routed and mended by an ECO stage at full size to GDS with no router
 violation. The late kit update is applied by a script and an ECO stage at both levels
-([runs/kit_eco.rst](runs/kit_eco.rst)); its sign-off has not run. The RTL is frozen at commit 130332e (see
+([runs/kit_eco.rst](runs/kit_eco.rst)): every check of the bank's ECO but the frozen check passes (partial run
+P-BE1), and the top's ECO sign-off has not run. The RTL is frozen at commit 130332e (see
 "RTL freeze" in the specification). The specification is [doc/plan.rst](doc/plan.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), chip integration is described in
 [doc/integration.rst](doc/integration.rst), and the review table is
@@ -27,35 +24,36 @@ registers are in [doc/interface.rst](doc/interface.rst), chip integration is des
 
 Figures after routing are the flow's own, on extracted wires, unless a sign-off run is named. Every figure
 that touches a register file rests on its typical-only timing view and is an estimate. The bank's layout
-is B8 and the top's T13 (T12's route with the ECO stage of commit 24d9d23).
+is B8 and the top's T13 (T12's route with the ECO stage of commit 24d9d23), both rebuilt from an empty build folder at
+commit 9a556f5 for the whole runs S-B7 and S-T3.
 
 | Target | Limit | Measured | Where it comes from |
 |---|---|---|---|
-| Clock at SS, 5% OCV, bank | 869 ps, slack >= 0 | +83.7 ps setup | whole sign-off run S-B6 on B8, commit 3b1e6ed |
-| Hold at SS and FF, bank | slack >= 0 | +12.9 ps (FF) | whole sign-off run S-B6 |
-| Clock at SS, 5% OCV, top | 869 ps, slack >= 0 | +9.6 ps setup (T13, flow's final timing); T12 passed the slack check of S-T2 in every mode and corner | `make final-timing`, commit 24d9d23; run S-T2 |
-| Hold at SS and FF, top | slack >= 0 | +8.2 ps at FF (T13, flow's final timing) | `make final-timing`, commit 24d9d23 |
-| Flat timing, top with four banks | slack >= 0 | setup +7.3 ps (func, SS), hold +3.3 ps (FF), counted from the top's own reference register | flat timing run F4 on T12 and B8, commit 56df350 |
+| Clock at SS, 5% OCV, bank | 869 ps, slack >= 0 | +83.7 ps setup | whole sign-off runs S-B6 and S-B7 on B8 |
+| Hold at SS and FF, bank | slack >= 0 | +12.9 ps (FF) | whole sign-off runs S-B6 and S-B7 |
+| Clock at SS, 5% OCV, top | 869 ps, slack >= 0 | +10.5 ps setup (func, SS); every mode and corner met | whole sign-off run S-T3 on T13, commit 9a556f5 |
+| Hold at SS and FF, top | slack >= 0 | +5.3 ps at FF, both modes | whole sign-off run S-T3 |
+| Flat timing, top with four banks | slack >= 0 | setup +9.6 ps (func, SS), hold +8.1 ps (FF), counted from the top's own reference register | flat timing run F5 on T13 and B8, commit 9a556f5 |
 | Port registers from the mean clock arrival | 30 ps | bank 7.9 ps, top 20.4 ps (SS) | route runs B8 and T12 |
-| Router DRC, overflow | none | 0 markers at both levels; every global-route edge has free tracks | B8, T13 |
-| Slew limit | 320 ps | T12: one net at 502.9 ps in S-T2; T13: no pin over, by the flow's count | S-T2; ECO stage of T13 |
-| SLVT share | at most 25% of cells | bank 3.2%, top 13.4%, all levels 7.1% | `make checks` on B8 and T12 |
-| Static IR drop | 1.0% bank, 2.0% top | bank within 1.0% (S-B6); top 0.63% at the register files and 1.24% at the banks by the flow's own analysis with each bank at 181 mW (study G1); sign-off: see runs/signoff.rst | S-B6, study G1 |
-| Power | | bank 180.6 mW at TT on the workload, 113.9 mW of it in its 18 register files, whose views charge every clock edge | S-B6 |
+| Router DRC, overflow | none | 0 markers at both levels; every global-route edge has free tracks | B8, T13 (`make final-timing`) |
+| Slew limit | 320 ps | no pin over at any corner (T12 had one net at 502.9 ps in S-T2) | electrical check of S-T3 |
+| SLVT share | at most 25% of cells | bank 3.2%, top 13.3%, all levels 7.0% | `make checks` on B8 and T13 |
+| Static IR drop | 1.0% bank, 2.0% top | bank 0.64% (S-B7); **top 4.83% VDD, 4.71% VSS, at the banks' nodes: not met**; the top's register files 0.61%, its other cells at most 1.26% | S-B7, S-T3 |
+| Power | | bank 180.6 mW at TT on the workload (113.9 mW in its 18 register files); top 960.8 mW: each bank at 180.6 mW and the hub 238.4 mW (126.4 mW in its 20 register files) | S-B7, S-T3 |
 | Fragment to node latency | at most 14 cycles | 11 cycles (bank 2 and 3; 9 at banks 0 and 1) | testbench run `latency`, sign-off bench check |
 | Sustained throughput | at least 7,600 fragments per kcycle | 8,000 | testbench run `workload` |
 | Lockstep throughput | about 6,000 (node-path bound) | 5,800 | testbench run `lockstep` |
-| Mutants caught | 85% of 30, 70% of 20 | bank 28 of 30 and 19 of 20; top 27 of 30 and 19 of 20 | S-B6, S-T2 |
+| Mutants caught | 85% of 30, 70% of 20 | bank 28 of 30 and 19 of 20; top 27 of 30 and 19 of 20 | S-B7, S-T3 |
 | Synthesized cells | 110,000 a level at most | bank 41,826, top 84,911 | S-B6, synthesis of commit b990e98 |
 | Placed instances | about 260,000 and 92 macros | 324,198 (four banks of 50,207 and the top's 123,370, fill and taps aside) and 92 register files | B8, T12 |
-| Hold cells at the top | under 10% of its cells | 6,855 cells named hold (5.6% of 123,370), 11,313 delay cells of any name (9.2%); T9 had 19,215 and 25,344 | T12, study C1 |
-| Kit-update margin (corridor, write-out) | 43 ps kept | crossbar to bank 83.4 ps, **corridor 34.4 ps, write-out 15.9 ps** | `make kit-margin` on T12 |
-| Late kit update by ECO | no banned cell, all targets on the new capacitance | no banned cell at either level; the bank needs no change (+65.3 ps), the top's ECO adds 79 cells and resizes 140 (+4.6 ps setup, +8.0 ps hold); its sign-off has not run | `make kit-eco` on B8 and T12 |
-| CI time from a clean clone | under 60 minutes | 35 min 53 s, beside a sign-off run | `.ci/run` on commit 24d9d23 |
+| Hold cells at the top | under 10% of its cells | 6,807 cells named hold (5.5% of 122,967), 11,957 delay cells of any name (9.7%); T9 had 19,215 and 25,344 | T13 (count in runs/closure.rst), study C1 |
+| Kit-update margin (corridor, write-out) | 43 ps kept | crossbar to bank 93.5 ps, **corridor 38.6 ps, write-out 13.2 ps** (causes in runs/closure.rst) | `make kit-margin` on T13 with the extraction of S-T3 |
+| Late kit update by ECO | no banned cell, all targets on the new capacitance | no banned cell at either level; the bank needs no change (+65.3 ps), the top's ECO adds 64 cells, resizes 170 and moves 1 (from -10.7 to +2.6 ps setup at SS, +8.1 ps hold at FF); the bank ECO's checks pass but for the frozen check (P-BE1: +76.2 ps, +13.2 ps, 0.64% drop); the top ECO's sign-off has not run | `make kit-eco-ci` on B8 and T13 (run K2), partial run P-BE1 |
+| CI time from a clean clone | under 60 minutes | 30 min 39 s, beside the bank's sign-off run and the kit ECO | `.ci/run` on commit 9a556f5 |
 
-Open, each with its figure in `signoff/pending` or above: a whole top sign-off run on one build with the
-bank's (S-T2 was stopped), the kit-update margin of the corridor and write-out paths, and the ECO's
-sign-off, whose bank run the frozen check cannot judge (a `tool:` row) and whose top run was not made.
+Open, each with its figure in `signoff/pending` or above: the top's static drop at the banks, the kit-update
+margin of the corridor and write-out paths, and the ECO's sign-off, whose bank run the frozen check cannot
+judge (a `tool:` row) and whose top run was not made; release 1.0 has not been made.
 
 `LANES_PER_BANK` stays at 4: no level comes near 110,000 synthesized cells, and at 4 the design holds its 92
 register-file macros.
