@@ -23,22 +23,22 @@ Changes
 Runs
 ----
 
-======  =====  ==========================================  ===========  ===========  ==========  =====
-Run     Level  Change                                      Route stage  After ECO    Port regs   DRC
-                                                           SS setup     SS setup,    from mean
-                                                                        FF hold      (SS)
-======  =====  ==========================================  ===========  ===========  ==========  =====
-B6      bank   macro clock buffers BUFx6f halfway          +39.5        +39.5, +11.2 7.9 ps      0
-               (first try), then at least BUFx6f at        +87.6        +87.6, +9.3  7.9 ps      0
+======  =====  ==========================================  ===========  =============  ==========  =====
+Run     Level  Change                                      Route stage  After ECO      Port regs   DRC
+                                                           SS setup     SS setup,      from mean
+                                                                        FF hold        (SS)
+======  =====  ==========================================  ===========  =============  ==========  =====
+B6      bank   macro clock buffers BUFx6f halfway          +39.5        +39.5, +11.2   7.9 ps      0
+               (first try), then at least BUFx6f at        +87.6        +87.6, +9.3    7.9 ps      0
                the leaf
-T10     top    all changes above but the last two          -186.2       -54.1, +2.3  13.3 ps     0
-B7      bank   setup repair keeps every buffer             +28.3        +28.3, +9.0  --          0
-T11     top    on B7                                       -80.6        -20.9, +7.8  51.1 ps     0
-B8      bank   input buffers given back, chains by leaf    +74.1        +74.1, +13.4 --          0
-T12     top    on B8, bank clocks on their port branches   -114.1       +7.5, +3.5   20.4 ps     0
-T13     top    T12's route, ECO stage repairs slew too,    -114.1       +9.6, +8.2   --          0
+T10     top    all changes above but the last two          -186.2       -54.1, +2.3    13.3 ps     0
+B7      bank   setup repair keeps every buffer             +28.3        +28.3, +9.0    --          0
+T11     top    on B7                                       -80.6        -20.9, +7.8    51.1 ps     0
+B8      bank   input buffers given back, chains by leaf    +74.1        +74.1, +13.4   --          0
+T12     top    on B8, bank clocks on their port branches   -114.1       +7.5, +3.5     20.4 ps     0
+T13     top    T12's route, ECO stage repairs slew too,    -114.1       +9.6, +8.2     --          0
                in two rounds
-======  =====  ==========================================  ===========  ===========  ==========  =====
+======  =====  ==========================================  ===========  =============  ==========  =====
 
 The first try at the bank's register-file clock buffers put a BUFx6f halfway between a BUFx16f leaf and
 the macro, which made the register files' clock 80 ps late (the critical path started at 326 ps against
@@ -76,18 +76,18 @@ Clock tree study C1
 The study read T9 (the layout of S-T1) and tried cures at the tree stage, judged after the tree and on
 the global routes of that placement:
 
-=====================  =========  =========  =========  ==========  ==========  ==========
-Figure                 stock,     by leaf,   and bank   stock,      by leaf,    and bank
-                       tree       tree       pins,      global      global      pins,
-                                             tree                               global
-=====================  =========  =========  =========  ==========  ==========  ==========
-Cells                  128,177    117,397    116,664    138,026     125,106     123,000
-Hold cells             19,887     9,883      9,164      27,677      15,365      12,200
-Scan-hop hold cells    10,983     153        155        13,413      240         210
-Bank-output hold cells 1,683      1,840      625        5,596       5,888       4,133
-SS setup, FF hold      8.9, 8.0   2.0, 8.2   5.0, 8.0   -162.7, 6.8 -101.9,     -28.7, 5.6
-                                                                    -24.7
-=====================  =========  =========  =========  ==========  ==========  ==========
+=====================  =========  =========  =========  ============  ============  ==========
+Figure                 stock,     by leaf,   and bank   stock,        by leaf,      and bank
+                       tree       tree       pins,      global        global        pins,
+                                             tree                                   global
+=====================  =========  =========  =========  ============  ============  ==========
+Cells                  128,177    117,397    116,664    138,026       125,106       123,000
+Hold cells             19,887     9,883      9,164      27,677        15,365        12,200
+Scan-hop hold cells    10,983     153        155        13,413        240           210
+Bank-output holds      1,683      1,840      625        5,596         5,888         4,133
+SS setup, FF hold      8.9, 8.0   2.0, 8.2   5.0, 8.0   -162.7, 6.8   -101.9,       -28.7, 5.6
+                                                                      -24.7
+=====================  =========  =========  =========  ============  ============  ==========
 
 Half of T9's hold cells served scan hops: chains stitched along a walk before the tree join the same bit
 of neighbouring entries, which sit under different clock gates, and 11,404 of 11,659 buffered hops crossed
@@ -166,8 +166,8 @@ Equivalence (``make equiv``)       synthesized and routed netlists of both level
 Flat timing F5                     pass without ``FLAT_ALLOW_NEGATIVE``: func SS setup +9.6 ps,
                                    FF hold +8.1 ps; shift SS setup +174.0 ps, FF hold +8.1 ps;
                                    bank 3's copy +48.5 ps setup, the others +79.0 ps
-Kit-update ECO K2 (``make          no banned cell at either level; bank unchanged (+65.3 ps on the
-kit-eco-ci``)                      new capacitance); top from -10.7 ps to +2.6 ps setup at SS in two
+Kit-update ECO K2                  ``make kit-eco-ci``: no banned cell at either level; bank unchanged
+                                   (+65.3 ps on the new capacitance); top from -10.7 ps to +2.6 ps setup at SS in two
                                    rounds (64 cells added, 170 resized, 1 moved, by the kept check), +8.1 ps hold at
                                    FF; both ECO netlists equivalent to the RTL
 =================================  ===========================================================

@@ -215,9 +215,9 @@ slack          48 of 48 pass. Setup func SS / TT / FF +10.5 / +110.1 / +159.9 ps
 electrical     13 of 14: every slew, load and port-buffer item passes; it fails only on its pending row
                (``nothing fails under the pending row oit_top:electrical: remove the row``), which is
                removed after this run
-ir             ``drop/VDD`` 4.83% (33.8 mV) and VSS 4.71%, limit 2%, both at the node of ``u_bank2``
-               (474.5, 55.9 um, the bank's centre); the worst node of each other bank reads 2.85% to
-               3.10%. The top's own cells read at most 1.26%, those within 100 um of bank 2's centre at
+ir             ``drop/VDD`` 4.83% (33.8 mV) at the node of ``u_bank2`` (474.5, 55.9 um, the bank's
+               centre), limit 2%; the node of each other bank reads 2.85% to 3.10%. ``drop/VSS``
+               4.71% (32.9 mV) at the node of ``u_bank0``. The top's own cells read at most 1.26%, those within 100 um of bank 2's centre at
                most 0.63%, and the register files 0.61%. See below.
 power          pass; each ``oit_bank`` counts with the 180.6 mW of its own run
 equiv, rtl     pass, 6 of 6 each
