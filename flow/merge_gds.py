@@ -40,5 +40,8 @@ if empty:
     print(f"Cells without a layout: {' '.join(sorted(empty))}")
     sys.exit(1)
 
+# Write no date into the header, so that the same layout always gives the same file
 print(f"Writing {gds_file}")
-layout.write(gds_file)
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
