@@ -33,12 +33,12 @@ set global_route_adjustments {M2 0.35 M3 0.2 M4 0.1 M5 0.15 M6 0.1 M7 0.1}
 
 # Power grid
 # M8 and M9 carry no signals, so their straps stand twice as dense as M7's, for the four banks'
-# current fed through M7 to their M6 pins
+# current, which rises from their M6 pins through the M7 straps over them
 set m5_strap_pitch 5.4
 set m6_strap_pitch 5.4
 set m7_strap_pitch 10.8
-set m8_strap_pitch 10.8
-set m9_strap_pitch 10.8
+set m8_strap_pitch 5.4
+set m9_strap_pitch 5.4
 
 # Placement
 # Block and register prefix pairs whose registers are pulled to the block's pins
@@ -57,3 +57,8 @@ set hold_margin 8
 # ECO stage
 # The routed repair keeps 10 ps of setup in hand, for the nets that are routed again after it.
 set eco_setup_margin 10
+# Paths under 60 ps of setup give back hold padding while they keep 20 ps of hold in every scene,
+# so that the corridor and write-out paths keep the kit update's margin of 5 % of the period (43 ps)
+# with room for the nets that are routed again
+set give_back_setup 60
+set give_back_hold 20
