@@ -43,7 +43,14 @@ source [file dirname [info script]]/port_buffers.tcl
 set unbuffered [llength [unbuffered_inputs]]
 set slew_misses [sta::max_slew_violation_count]
 puts "ECO: $slew_misses pins over their slew limit, $unbuffered inputs without a buffer"
-if {$setup_before >= 0 && $hold_before >= 0 && $unbuffered == 0 && $slew_misses == 0} {
+
+# Find the hold padding that paths short of the level's setup slack to reach can give back
+source [file dirname [info script]]/give_back.tcl
+set give_back {}
+if {[info exists give_back_setup]} {
+  set give_back [hold_padding_to_give_back $give_back_setup $give_back_hold]
+}
+if {$setup_before >= 0 && $hold_before >= 0 && $unbuffered == 0 && $slew_misses == 0 && $give_back eq ""} {
   puts "ECO: nothing to mend (setup $setup_before ps, hold $hold_before ps), the routed database goes on unchanged"
   file copy -force $build/$input.odb $build/$output.odb
   file copy -force $build/$input.spef $build/$output.spef
@@ -78,6 +85,18 @@ if {![info exists ::env(ECO_HOOK)]} {
 }
 source $::env(ECO_HOOK)
 global_route -start_incremental
+
+# Take out the padding first, so that the repairs see the paths without it. An empty list would take
+# out every buffer of the design.
+if {$give_back ne ""} {
+  set count [llength [$block getInsts]]
+  remove_buffers {*}[get_cells $give_back]
+  set taken [expr {$count - [llength [$block getInsts]]}]
+  if {$taken != [llength $give_back]} {
+    error "give-back took out $taken cells, where [llength $give_back] were chosen"
+  }
+  puts "ECO: gave back $taken padding cells"
+}
 
 # Repair slew, then timing, on the extracted wires. The repair estimates only the nets that it changes.
 # The options of the tool include keep setup repair to the cells' places and hold repair to the ends
