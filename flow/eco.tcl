@@ -44,13 +44,21 @@ set unbuffered [llength [unbuffered_inputs]]
 set slew_misses [sta::max_slew_violation_count]
 puts "ECO: $slew_misses pins over their slew limit, $unbuffered inputs without a buffer"
 
-# Find the hold padding that paths short of the level's setup slack to reach can give back
+# Find the hold padding that paths short of the level's setup slack to reach can give back, and the
+# ends that keep a larger margin than the level's
 source [file dirname [info script]]/give_back.tcl
+source [file dirname [info script]]/margin_ends.tcl
 set give_back {}
 if {[info exists give_back_setup]} {
   set give_back [hold_padding_to_give_back $give_back_setup $give_back_hold]
 }
-if {$setup_before >= 0 && $hold_before >= 0 && $unbuffered == 0 && $slew_misses == 0 && $give_back eq ""} {
+set short_ends {}
+if {[info exists margin_cells]} {
+  set short_ends [margin_ends $margin_cells $margin_through $margin_setup]
+  puts "ECO: [llength $short_ends] registers end paths short of $margin_setup ps"
+}
+if {$setup_before >= 0 && $hold_before >= 0 && $unbuffered == 0 && $slew_misses == 0 && $give_back eq "" &&
+    $short_ends eq ""} {
   puts "ECO: nothing to mend (setup $setup_before ps, hold $hold_before ps), the routed database goes on unchanged"
   file copy -force $build/$input.odb $build/$output.odb
   file copy -force $build/$input.spef $build/$output.spef
@@ -86,25 +94,29 @@ if {![info exists ::env(ECO_HOOK)]} {
 source $::env(ECO_HOOK)
 global_route -start_incremental
 
-# Take out the padding first, so that the repairs see the paths without it. An empty list would take
-# out every buffer of the design.
-if {$give_back ne ""} {
-  set count [llength [$block getInsts]]
-  remove_buffers {*}[get_cells $give_back]
-  set taken [expr {$count - [llength [$block getInsts]]}]
-  if {$taken != [llength $give_back]} {
-    error "give-back took out $taken cells, where [llength $give_back] were chosen"
-  }
-  puts "ECO: gave back $taken padding cells"
-}
+# Take out the padding first, so that the repairs see the paths without it
+give_back_padding $give_back
 
 # Repair slew, then timing, on the extracted wires. The repair estimates only the nets that it changes.
 # The options of the tool include keep setup repair to the cells' places and hold repair to the ends
 # that miss the margin, so that few nets have to be routed again.
+# The ends that keep a larger margin take that much more setup uncertainty while the repair runs.
 repair_design -slew_margin 5
+if {$short_ends ne ""} {
+  set_clock_uncertainty -setup [expr {[clock_setup_uncertainty clk] + $margin_setup - $eco_setup_margin}] [get_pins $short_ends]
+}
 repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
 repair_timing -hold -hold_margin $hold_margin {*}$eco_hold_options
 repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
+if {$short_ends ne ""} {
+  unset_clock_uncertainty -setup [get_pins $short_ends]
+}
+
+# Hold repair pads some ends beyond their need: on T13 the first round gave write-out paths from
+# bank 1 five more delay cells where two met the margin. Give that back as well.
+if {[info exists give_back_setup]} {
+  give_back_padding [hold_padding_to_give_back $give_back_setup $give_back_hold]
+}
 restore_input_buffers
 
 # Legalize the new and resized cells only: every cell that kept its master is locked in place

@@ -122,3 +122,19 @@ proc hold_padding_to_give_back {setup_below hold_keep} {
     [dict size $chosen] $ends $setup_below $gained]
   return [dict keys $chosen]
 }
+
+# Take the chosen padding cells out. An empty list would take out every buffer of the design.
+proc give_back_padding {names} {
+  if {$names eq ""} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set count [llength [$block getInsts]]
+  remove_buffers {*}[get_cells $names]
+  set taken [expr {$count - [llength [$block getInsts]]}]
+  if {$taken != [llength $names]} {
+    error "give-back took out $taken cells, where [llength $names] were chosen"
+  }
+  puts "ECO: gave back $taken padding cells"
+  return $taken
+}

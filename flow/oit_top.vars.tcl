@@ -57,6 +57,13 @@ set hold_margin 8
 # ECO stage
 # The routed repair keeps 10 ps of setup in hand, for the nets that are routed again after it.
 set eco_setup_margin 10
+# The corridor and write-out paths keep the kit update's margin of 5 % of the period (43 ps), and
+# 7 ps for the nets that are routed again: their capture registers take 40 ps more of setup
+# uncertainty than the clock's while the repair runs. The cells and pins are those of the kit
+# margin's corridor and write-out groups.
+set margin_setup 50
+set margin_cells {u_port_stage2.* u_port_stage3.* u_corridor_stage2.* u_corridor_stage3.*}
+set margin_through {u_bank*/node_valid u_bank*/node_data* u_bank*/node_index* u_bank*/tile_req_* u_bank*/tile_wdata*}
 # Paths under 60 ps of setup give back hold padding while they keep 20 ps of hold in every scene,
 # so that the corridor and write-out paths keep the kit update's margin of 5 % of the period (43 ps)
 # with room for the nets that are routed again
