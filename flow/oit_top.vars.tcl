@@ -33,12 +33,12 @@ set global_route_adjustments {M2 0.35 M3 0.2 M4 0.1 M5 0.15 M6 0.1 M7 0.1}
 
 # Power grid
 # M8 and M9 carry no signals, so their straps stand twice as dense as M7's, for the four banks'
-# current, which rises from their M6 pins through the M7 straps over them
+# current fed through M7 to their M6 pins
 set m5_strap_pitch 5.4
 set m6_strap_pitch 5.4
 set m7_strap_pitch 10.8
-set m8_strap_pitch 5.4
-set m9_strap_pitch 5.4
+set m8_strap_pitch 10.8
+set m9_strap_pitch 10.8
 
 # Placement
 # Block and register prefix pairs whose registers are pulled to the block's pins
