@@ -164,7 +164,8 @@ Closure review
 --------------
 
 The records of the first whole sign-off runs were reviewed against the requirements before the second
-closure round. Each case below held, and was mended as given.
+closure round. Each case below held, and was mended as given, except where its fix says open. Cases 9 and
+10 were added from the third round's runs (S-T3, T13 and the kit margin).
 
 .. list-table::
    :header-rows: 1
@@ -227,3 +228,20 @@ closure round. Each case below held, and was mended as given.
      - The chains run by clock gate and leaf after the tree, and each bank's clock hangs on its port
        registers' branch.
      - study C1, route run T12, T13's count in the closure record
+   * - 9
+     - The write-out paths from the banks into the port stages carried about twice the hold padding
+       that FF needs (bank 1's ``tile_wdata[101]``: seven delay cells, 750 ps at SS, +144.7 ps of hold
+       left at FF), and corridor paths from the input stage to the port stages of banks 2 and 3 kept
+       38.6 ps, so the kit update's margin of 43 ps was not kept (13.2 ps on write-out).
+     - medium
+     - The top's ECO stage gives back padding on paths short of 60 ps of setup while each keeps 20 ps
+       of hold in every scene, and the capture registers of corridor and write-out paths short of
+       50 ps take 40 ps more setup uncertainty while its repair runs.
+     - ``make kit-margin`` on T15 (figures in the closure record)
+   * - 10
+     - The drop check hangs each bank's whole current on one node at its middle, which the core's M7
+       straps miss by 4.6 and 6.2 um, so the bank's M6 pins read 4.83% of drop there.
+     - high
+     - Open. A cluster of M7 straps on each bank's middle with M8 and M9 every 5.4 um reads 1.31% and
+       1.60% in grid study G2, but its route T14 overflowed at the crossbar's corner below bank 1.
+     - study G2, route run T14; listed as ``oit_top:ir``

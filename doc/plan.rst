@@ -527,9 +527,44 @@ register file at 9.3 mW and the hub logic at 52 mW spread by cell area (study G1
 
 Whole sign-off run S-T3 on routed T13, with each bank at the 180.6 mW of its own run, confirmed the
 register files (0.61%) and the hub logic (at most 1.26%), but read 4.83% on VDD and 4.71% on VSS at the
-node of a bank, where the study read 1.24%. The cells of the top around each bank stay under 0.7%, so the
-drop lies between the top grid and the sign-off's node of the bank; its cause is open (record "Sign-off
-runs", section "Static drop at the top").
+node of a bank, where the study read 1.24%; the flow's own analysis spreads a block's current over its pins.
+
+The sign-off check hangs a hardened block's whole current on one node at the block's middle, joined to each
+of the block's supply pins at that pin's middle. With the core's M7 straps 4.6 and 6.2 um from bank 2's
+middle, each of the 24 M6 pins of a rail carries its share sideways over that distance of 0.288 um M6
+(1.3 ohm/um), and most of the 33.8 mV lies there. The bank's own grid spreads its current over its whole
+area, so the check's figure is a bound, not the drop that the bank sees; the grid can meet the bound all
+the same. Grid study G2 took the grid stage's database of the top with only the four banks drawing current
+(180.6 mW each), solved with the drop check's solver and the kit's layer resistances, fed over the M9
+straps. It is a study, not a project check, and its script is not kept. It gave 4.83% and 4.71% on T13's
+grid, as S-T3 did, so the banks alone set that figure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Grid over the banks (study G2)
+     - VDD
+     - VSS
+   * - T13: core M7 straps every 10.8 um, M8 and M9 every 10.8 um
+     - 4.83%
+     - 4.71%
+   * - M8 and M9 every 5.4 um, one 2.0 um VDD/VSS pair of M7 straps on each bank's middle [#wide]_
+     - 1.64%
+     - 1.41%
+   * - M8 and M9 every 5.4 um, a cluster of eleven 0.544 um M7 straps on each bank's middle, VDD and VSS
+       in turn every 0.8 um, VDD on the middle line
+     - 1.31%
+     - 1.60%
+
+.. [#wide] M7 takes no strap wider than 0.544 um (its width table; 0.64 um in the layout rules), so this
+   row shows the trend only.
+
+Route run T14 took the last grid (commit 2933cf2). Its placement moved, the crossbar's corner below bank 1
+overflowed in global route, 151 pins missed their slew limit after routing (47 on T13), and the ECO stage
+left -83.8 ps of setup after its first round and 545 router violations after its second. The grid went
+back to T13's (commit 0863f01); the drop at the banks' nodes stays open in ``signoff/pending``. The next
+step is that grid with room made at the crossbar's corner, judged at global route before the ECO stage.
 
 The rows stay filled with plain filler cells. Decap cells are left out, because their M1 can break
 spacing to the finished wiring, and a static drop takes no benefit from them.
