@@ -20,6 +20,9 @@ export REPAIR_HOOK = tools/hooks/repair.tcl
 # Repair options of the ECO stage on the routed database
 export ECO_HOOK = tools/hooks/eco.tcl
 
+# Repair settings of the frozen levels' ECO stage only
+export ECO_FROZEN_HOOK = tools/hooks/eco_frozen.tcl
+
 # Simulation
 # Call as $(call SIM_RUN,sources,top,seed).
 SIMULATE = poppy sim

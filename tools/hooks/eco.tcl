@@ -7,7 +7,3 @@ set eco_setup_options {-skip_size_down -skip_last_gasp -skip_cell_moves}
 # Hold repair pads only the ends that miss the margin. Without this option it also pads ends that
 # already meet the margin, and on the routed top it added 10,750 buffers where 96 mended every miss.
 set eco_hold_options {-hold_missed_only}
-
-# The routed repair may spend cell area for slack: at the top's 35 % utilization area counts for
-# little, and with the default price it stopped short of the setup margin on the corridor paths
-set_opt_config -area_per_period 20
