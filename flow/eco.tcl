@@ -92,6 +92,10 @@ if {![info exists ::env(ECO_HOOK)]} {
   error "ECO_HOOK is not set, so the repair would pad every end and move cells"
 }
 source $::env(ECO_HOOK)
+if {![info exists ::env(ECO_FROZEN_HOOK)]} {
+  error "ECO_FROZEN_HOOK is not set, so the repair would take the kit update's settings"
+}
+source $::env(ECO_FROZEN_HOOK)
 global_route -start_incremental
 
 # Take out the padding first, so that the repairs see the paths without it

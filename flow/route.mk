@@ -12,7 +12,7 @@ build/%/5_route.odb: build/%/4_cts.odb flow/route.tcl flow/scenes.tcl flow/port_
 # Mend the last timing and slew misses on the routed database, in two rounds. A level without a miss
 # goes on unchanged.
 build/%/5_eco_1.odb: build/%/5_route.odb flow/eco.tcl flow/give_back.tcl flow/margin_ends.tcl flow/scenes.tcl flow/port_buffers.tcl \
-		$(REPAIR_HOOK) $(ECO_HOOK)
+		$(REPAIR_HOOK) $(ECO_HOOK) $(ECO_FROZEN_HOOK)
 	$(call PNR_STAGE,$*,eco,$(ROUTE_VARIABLES) ECO_INPUT=5_route ECO_OUTPUT=5_eco_1,_1)
 
 build/%/5_eco.odb: build/%/5_eco_1.odb
