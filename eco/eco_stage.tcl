@@ -10,6 +10,11 @@ set start $::env(START_ODB)
 set out $::env(ECO_OUT)
 puts "eco: $design from $start to $build/$out.odb, updated kit in $platform"
 read_db $start
+
+# The frozen level's own ECO stage stores a lower price of area for slack in its database. The kit
+# update's repair takes the default: with the frozen stage's price its second round on T15 added 1,890
+# buffers and left 399 router violations.
+reset_opt_config
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 
