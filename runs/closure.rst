@@ -211,3 +211,99 @@ The cures that these causes point to, none of them tried yet: give back the exce
 write-out paths in the ECO stage (smaller delay cells where FF hold keeps more than its margin),
 bring the port stages' clock closer to the banks' clock pins, and size or remove the serial repeaters on
 the corridor nets. Each changes the top's layout, so each needs a new whole sign-off run.
+
+Fourth round: the banks' drop and the kit margin
+------------------------------------------------
+
+This round took on the two items that S-T3 left open: the drop at the banks' nodes and the kit-update
+margin. The build folder was the one of the rebuild above (B8, T13).
+
+Bank feed (study G2, route run T14)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+S-T3's drop files show where the drop at a bank's node lies: the check feeds each bank at one node at its
+middle, joined to each M6 pin at the pin's middle, and the pins carry the current sideways to the nearest
+M7 straps, 4.6 and 6.2 um away on bank 2 (each M6 segment at x = 474.48 um carries 3 to 4 mA). Study G2
+(plan, section "Top power grid") solved the grid stage's database with the banks alone and the drop check's
+solver; it reproduced S-T3's 4.83% and 4.71% on T13's grid and read 1.31% and 1.60% with a cluster of
+eleven M7 straps on each bank's middle and M8 and M9 every 5.4 um (commit 2933cf2).
+
+Route run T14 built that grid. The placement moved; the global route reported 349 congested edges, most
+of them in the crossbar's corner below bank 1 (x = 240 to 285 um, y = 110 to 190 um, 3,274 crossbar cells
+there); 151 pins missed their slew limit after routing, against 47 on T13, with worst setup at SS of
+-111.7 ps before the ECO stage (T13: -114.1 ps). The ECO stage's first round then left -83.8 ps: its slew
+repair put BUFx2 cells on long nets (``load_slew116212`` drove 46.2 fF at 384 ps of slew on the way from
+``u_port_stage0`` to the AXI master's beat buffer). Its second round left 545 router violations and
+stopped in extraction on 203 shorts. A run of the first round without the corridor and write-out
+targets below read -48.9 ps, so the layout, not those targets, set the result. The grid went back to
+T13's (commit 0863f01), and ``oit_top:ir`` stays in the pending list.
+
+GDS files
+~~~~~~~~~
+
+The GDS merge now writes no date into the header (commit d69a50a), so a rebuild of an unchanged layout
+gives the same file. The bank's GDS of this round equals the one that its whole run S-B8 judged
+(sha256 ``e79efe4c7398ae2f...``), and a later rebuild keeps the levels check valid.
+
+ECO stage: padding given back and a larger margin on the kit-margin paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two changes to the top's ECO stage (``flow/eco.tcl``, ``flow/give_back.tcl``, ``flow/margin_ends.tcl``,
+settings in ``flow/oit_top.vars.tcl``):
+
+- Give-back: on each path short of 60 ps of setup at SS, hold cells that the repairs added (a buffer or
+  delay cell named ``hold*`` behind the path's last net with several loads) are taken out, the cells
+  that give the early paths least delay first, while the hold slack of every scene stays at 20 ps or
+  more. It runs before the repairs and again after them, because the hold repair itself padded some
+  write-out paths with five cells where two met the margin.
+- Margin ends: the capture registers of corridor paths (from or to the port and corridor stages of banks
+  2 and 3, not into or out of a bank) and write-out paths (through a bank's node and head-tile outputs)
+  that keep less than 50 ps take 40 ps more setup uncertainty while the repair runs, and give it back
+  afterwards, so that the repair aims those paths at the kit margin. The repair may spend cell area for
+  slack (``tools/hooks/eco.tcl``).
+
+Both were judged on a copy of T13's routed database first, then on the rebuild:
+
+===================================  ==========  ==========  ===========  ===========  ==========
+ECO stage on T13's placement          crossbar    corridor    write-out    setup, SS    hold, FF
+===================================  ==========  ==========  ===========  ===========  ==========
+T13 (before this round)               83.3 ps     29.3 ps     10.1 ps      +9.6 ps      +8.2 ps
+give-back in the first round only     86.7 ps     16.4 ps     24.1 ps      +4.1 ps      +7.3 ps
+  (first round's result)
+T15: both changes, two rounds         85.2 ps     48.8 ps     60.0 ps      +10.5 ps     +8.1 ps
+===================================  ==========  ==========  ===========  ===========  ==========
+
+Kit-margin figures are ``make kit-margin`` on the flow's extraction; setup and hold are the ECO stage's
+last timing. Route run T15 is T13's placement and routing (``make route -j2`` on commit 0863f01
+reproduced T13's routed database: the ECO stage's first round found the same 290 padding cells at 147
+ends and 174 registers short of 50 ps as on the copy) with the new ECO stage: its first round gave back
+290 and 13 padding cells, added 1,471 cells and routed 3,387 nets again, and its second gave back 5,
+added 10 and routed 51 again, with no router violation. ``make final-timing-top`` on T15: func SS setup
++10.5 ps, FF hold +8.1 ps, shift SS setup +174.5 ps, FF hold +8.1 ps, every check of the gate passes.
+
+Project checks on T15
+~~~~~~~~~~~~~~~~~~~~~
+
+=================================  ===========================================================
+Check on B8 and T15                Result
+=================================  ===========================================================
+Kit-update margin                  ``make kit-margin`` on the flow's extraction: crossbar to bank
+                                   85.2 ps, corridor 48.8 ps, write-out 60.0 ps; pass
+Flat timing F6                     pass without ``FLAT_ALLOW_NEGATIVE``: func SS setup +10.2 ps,
+                                   FF hold +8.1 ps; shift SS setup +174.5 ps, FF hold +8.1 ps;
+                                   each bank's copy +79.0 ps setup or more
+Kit-update ECO K3                  ``make kit-eco-ci kit-eco-kept``: no banned cell at either level;
+                                   bank unchanged; top from -22.3 ps to +5.3 ps setup at SS in two
+                                   rounds, +7.9 ps hold at FF (465 cells added, 416 resized, 5
+                                   moved, by the kept check); both ECO netlists equivalent to the
+                                   RTL; every bad input of the kit and banned-cell checks failed
+Hold cells at the top              6,501 of 122,662 cells named ``hold*`` (5.3%); 11,850 HB delay
+                                   cells (9.7%), fill, tap and decap cells aside
+=================================  ===========================================================
+
+K3 first ran with the frozen stage's lower price of area for slack, which the frozen database carries:
+its second round added 1,890 buffers and left 399 router violations, and extraction stopped on 134
+shorts. The kit update's ECO stage now resets that setting after reading the frozen database
+(``eco/eco_stage.tcl``), and the frozen stage takes the price from a hook of its own. The frozen check
+of the bank's ECO was tried again on this build (``signoff run signoff/oit_bank_eco.toml --only
+frozen``): it still refuses a final layout equal to its start, so its ``tool:`` row stays.
