@@ -291,7 +291,7 @@ Kit-update margin                  ``make kit-margin`` on the flow's extraction:
                                    85.2 ps, corridor 48.8 ps, write-out 60.0 ps; pass
 Flat timing F6                     pass without ``FLAT_ALLOW_NEGATIVE``: func SS setup +10.2 ps,
                                    FF hold +8.1 ps; shift SS setup +174.5 ps, FF hold +8.1 ps;
-                                   each bank's copy +79.0 ps setup or more
+                                   bank 3's copy +52.0 ps setup, the others +79.0 ps
 Kit-update ECO K3                  ``make kit-eco-ci kit-eco-kept``: no banned cell at either level;
                                    bank unchanged; top from -22.3 ps to +5.3 ps setup at SS in two
                                    rounds, +7.9 ps hold at FF (465 cells added, 416 resized, 5
