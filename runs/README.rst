@@ -391,9 +391,49 @@ the run did not measure the figure.
      - --
      - 0
      - --
+   * - T14
+     - top
+     - closure, fourth round
+     - ECO stage (grid with the banks' M7 cluster; taken back)
+     - -83.8
+     - --
+     - +7.8
+     - --
+     - 545
+     - --
+   * - T15
+     - top
+     - closure, fourth round
+     - ECO stage (T13's route, padding given back, margin ends)
+     - +10.5
+     - 0
+     - +8.1
+     - --
+     - 0
+     - --
+   * - F6
+     - both
+     - closure, fourth round
+     - flat timing of T15 and B8
+     - +10.2
+     - 0
+     - +8.1
+     - --
+     - --
+     - --
+   * - K3
+     - both
+     - closure, fourth round
+     - kit-update ECO on B8 and T15
+     - +5.3
+     - 0
+     - +7.9
+     - --
+     - 0
+     - --
 
 Overflow counts tracks over the global router's adjusted capacity; from R-B4 and R-T4 on, every such edge
 still has free tracks. The records are ``first_synthesis.rst``, ``placement.rst``, ``route.rst``, ``eco.rst``,
 ``flat_timing.rst``, ``closure.rst``, ``kit_update.rst``, ``kit_eco.rst``, ``signoff.rst`` and, for the
-testbench, ``mutants.rst``. The study G1 stands in the specification's Power section. ``signoff.csv`` holds the
+testbench, ``mutants.rst``. The studies G1 and G2 stand in the specification's Power section. ``signoff.csv`` holds the
 figures of the last whole sign-off run of each level, written by the sign-off command.
