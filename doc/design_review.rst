@@ -243,5 +243,5 @@ closure round. Each case below held, and was mended as given, except where its f
        straps miss by 4.6 and 6.2 um, so the bank's M6 pins read 4.83% of drop there.
      - high
      - Open. A cluster of M7 straps on each bank's middle with M8 and M9 every 5.4 um reads 1.31% and
-       1.60% in grid study G2, but its route T14 overflowed at the crossbar's corner below bank 1.
+       1.60% in grid study G2, but the ECO stage could not close its route T14.
      - study G2, route run T14; listed as ``oit_top:ir``

@@ -560,11 +560,11 @@ grid, as S-T3 did, so the banks alone set that figure:
 .. [#wide] M7 takes no strap wider than 0.544 um (its width table; 0.64 um in the layout rules), so this
    row shows the trend only.
 
-Route run T14 took the last grid (commit 2933cf2). Its placement moved, the crossbar's corner below bank 1
-overflowed in global route, 151 pins missed their slew limit after routing (47 on T13), and the ECO stage
+Route run T14 took the last grid (commit 2933cf2). Its placement moved; 151 pins missed their slew limit
+after routing (47 on T13), and the ECO stage
 left -83.8 ps of setup after its first round and 545 router violations after its second. The grid went
 back to T13's (commit 0863f01); the drop at the banks' nodes stays open in ``signoff/pending``. The next
-step is that grid with room made at the crossbar's corner, judged at global route before the ECO stage.
+step is that grid with the long nets' slew mended before the ECO stage, judged on the routed database.
 
 The rows stay filled with plain filler cells. Decap cells are left out, because their M1 can break
 spacing to the finished wiring, and a static drop takes no benefit from them.

@@ -230,7 +230,7 @@ eleven M7 straps on each bank's middle and M8 and M9 every 5.4 um (commit 2933cf
 
 Route run T14 built that grid. The placement moved; the global route reported 349 congested edges, most
 of them in the crossbar's corner below bank 1 (x = 240 to 285 um, y = 110 to 190 um, 3,274 crossbar cells
-there); 151 pins missed their slew limit after routing, against 47 on T13, with worst setup at SS of
+there), where T13's reports 275; 151 pins missed their slew limit after routing, against 47 on T13, with worst setup at SS of
 -111.7 ps before the ECO stage (T13: -114.1 ps). The ECO stage's first round then left -83.8 ps: its slew
 repair put BUFx2 cells on long nets (``load_slew116212`` drove 46.2 fF at 384 ps of slew on the way from
 ``u_port_stage0`` to the AXI master's beat buffer). Its second round left 545 router violations and
