@@ -238,6 +238,12 @@ stopped in extraction on 203 shorts. A run of the first round without the corrid
 targets below read -48.9 ps, so the layout, not those targets, set the result. The grid went back to
 T13's (commit 0863f01), and ``oit_top:ir`` stays in the pending list.
 
+A study on a copy of the flow then built T14's grid again with the route stage's slew repair aiming
+20 ps under the limit instead of 5 ps. It made matters worse: 259 pins over the limit after routing,
+-127.0 ps of setup at SS, and 559 router violations after the ECO stage's first round, whose
+extraction stopped on 235 shorts. The routed top with that grid is fragile at the crossbar's corner
+and along the long nets to the port stages, and needs more than a repair setting.
+
 GDS files
 ~~~~~~~~~
 
