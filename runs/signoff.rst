@@ -273,3 +273,41 @@ most of the 33.8 mV lies between the grid and the node at which the check loads 
 that is the bank's current crowding through its M6 pins, as the check models them, or a limit of the
 check's model of a hardened block, was not settled this round; the grid was not changed. The item is
 listed as ``oit_top:ir``.
+
+Fourth round: whole runs S-B8 and S-T4
+--------------------------------------
+
+Bank, whole run S-B8
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/oit_bank.toml -j 4`` on B8 rebuilt at commit 0e3eb65, whose GDS merge writes no
+date: ``SIGNOFF PASS oit_bank``, 29 checks passed, with S-B7's figures (setup +83.7 ps, hold +12.9 ps,
+power 180.6 mW, drop within 1.0%). Its GDS (sha256 ``e79efe4c7398ae2f...``) is the one the top reads.
+
+Top, whole run S-T4
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/oit_top.toml -j 6 --record`` on a checkout of commit fe9c348 and route run T15,
+after S-B8. It took 202 minutes (the routing check last). Verdict: ``SIGNOFF OPEN oit_top (not signed
+off): 28 passed; open: ir``. During the run, at about 10:33, a make call for the layout picture rewrote
+the top's and the bank's finished files (final DEF, netlist, GDS, SPEF) from the same databases; the
+DEF and netlist came out byte for byte equal to T15's (sha256 ``8ec4b928...`` and ``1e96da58...``) and
+the bank's GDS equal to S-B8's, and the checks that read them from the build folder had ended before.
+
+=======================================  ===========================================================
+Figure (run S-T4)                        Value
+=======================================  ===========================================================
+Setup slack, func SS / TT / FF           +11.7 / +110.6 / +162.5 ps; shift SS +178.0 ps
+Hold slack, worst mode and corner        +5.9 ps (FF); SS +22.1 ps, TT +14.3 ps
+Power, TT, testbench workload            960.8 mW, each bank counted at 180.6 mW
+Static IR drop                           4.83% VDD (at ``u_bank2``), 4.71% VSS (at ``u_bank0``),
+                                         open as ``oit_top:ir``
+Mutants                                  27 of 30 and 19 of 20 caught
+Placed cells (fill, tap aside)           122,662; cell area 19,988 um2; wire 2,503,470 um
+Timed endpoints                          148,579; 1,314 excepted
+=======================================  ===========================================================
+
+Passed: lock, size, design, structure, bench, coverage, equiv, rtl, crossings, placement, gatesim, mutants,
+lvs, grid, power, drc, electrical, parasitics, slack, corners, clocks, constrained, sdc, exceptions,
+macros, routing, levels and goals. The drop at the banks' nodes is unchanged from S-T3, since T15 keeps
+T13's grid; its cause and the grid study are in the specification's Power section and the closure record.
