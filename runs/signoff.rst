@@ -311,3 +311,6 @@ Passed: lock, size, design, structure, bench, coverage, equiv, rtl, crossings, p
 lvs, grid, power, drc, electrical, parasitics, slack, corners, clocks, constrained, sdc, exceptions,
 macros, routing, levels and goals. The drop at the banks' nodes is unchanged from S-T3, since T15 keeps
 T13's grid; its cause and the grid study are in the specification's Power section and the closure record.
+
+After S-T4, ``make kit-margin`` read T15 on the run's own extraction: crossbar to bank 94.8 ps, corridor
+60.0 ps, write-out 67.4 ps, every group over the 43 ps kept for the kit update (pass).

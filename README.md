@@ -47,7 +47,7 @@ hold padding and aims the corridor and write-out paths at the kit margin); the w
 | Synthesized cells | 110,000 a level at most | bank 41,826, top 84,911 | S-B6, synthesis of commit b990e98 |
 | Placed instances | about 260,000 and 92 macros | 324,198 (four banks of 50,207 and the top's 123,370, fill and taps aside) and 92 register files | B8, T12 |
 | Hold cells at the top | under 10% of its cells | 6,501 cells named hold (5.3% of 122,662), 11,850 HB delay cells (9.7%); T9 had 19,215 and 25,344 | T15 (count in runs/closure.rst), study C1 |
-| Kit-update margin (corridor, write-out) | 43 ps kept | crossbar to bank 85.2 ps, corridor 48.8 ps, write-out 60.0 ps | `make kit-margin` on T15 with the flow's extraction |
+| Kit-update margin (corridor, write-out) | 43 ps kept | crossbar to bank 94.8 ps, corridor 60.0 ps, write-out 67.4 ps (85.2, 48.8 and 60.0 ps on the flow's extraction) | `make kit-margin` on T15 with the extraction of S-T4 |
 | Late kit update by ECO | no banned cell, all targets on the new capacitance | no banned cell at either level; the bank needs no change (+65.3 ps), the top's ECO adds 465 cells, resizes 416 and moves 5 (from -22.3 to +5.3 ps setup at SS, +7.9 ps hold at FF); the bank ECO's checks pass but for the frozen check (P-BE1 on B8: +76.2 ps, +13.2 ps, 0.64% drop); the top ECO's sign-off has not run | `make kit-eco-ci` on B8 and T15 (run K3), partial run P-BE1 |
 | CI time from a clean clone | under 60 minutes | 32 min 12 s, beside the top's whole sign-off run S-T4 | `.ci/run` on commit cab70c6 |
 
