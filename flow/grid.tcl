@@ -8,7 +8,9 @@ source [file dirname [info script]]/timing.tcl
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Build the grid
+# Build the grid that placement and the clock tree see; a level with hardened blocks adds their
+# feed before global routing (flow/bank_feed.tcl)
+set bank_feed 0
 source [file dirname [info script]]/pdn_$design.tcl
 pdngen
 report_design_area

@@ -32,13 +32,18 @@ set clock_layers M4-M7
 set global_route_adjustments {M2 0.35 M3 0.2 M4 0.1 M5 0.15 M6 0.1 M7 0.1}
 
 # Power grid
-# M8 and M9 carry no signals, so their straps stand twice as dense as M7's, for the four banks'
-# current fed through M7 to their M6 pins
+# The grid stage's straps, which placement and the clock tree see
 set m5_strap_pitch 5.4
 set m6_strap_pitch 5.4
 set m7_strap_pitch 10.8
 set m8_strap_pitch 10.8
 set m9_strap_pitch 10.8
+# The bank feed, built before global routing (flow/bank_feed.tcl): M8 and M9 carry no signals, so
+# their straps stand twice as dense, for the four banks' current, which rises from their M6 pins
+# through a cluster of M7 straps on each bank's middle, VDD and VSS in turn every half of this pitch
+set feed_m8_strap_pitch 5.4
+set feed_m9_strap_pitch 5.4
+set feed_cluster_pitch 1.6
 
 # Placement
 # Block and register prefix pairs whose registers are pulled to the block's pins

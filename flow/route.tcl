@@ -8,6 +8,11 @@ source [file dirname [info script]]/timing.tcl
 set_propagated_clock [all_clocks]
 define_corner_scenes
 
+# Build the grid again with the hardened blocks' feed
+if {[llength $block_masters] > 0} {
+  source [file dirname [info script]]/bank_feed.tcl
+}
+
 # Keep part of each layer's tracks for the detailed router
 foreach {layers adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
