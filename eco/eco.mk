@@ -195,16 +195,22 @@ ECO_STAGE_SCRIPTS = eco/eco_stage.tcl eco/banned.tcl flow/setup.tcl flow/scenes.
 ECO_STAGE_VARIABLES = $(ROUTE_VARIABLES) KIT_HOME=$(KIT_HOME) BANNED_CELLS=$(KIT_ECO)/banned_cells.txt \
 	KIT_DONT_USE=$(KIT_ECO)/dont_use.tcl
 
-# The second round mends what the first round's routing broke, such as a new buffer whose routed net
-# came out longer than its estimate. A round with nothing to mend passes the database on.
+# The second and third rounds mend what the round before broke in its routing, such as a new buffer
+# whose routed net came out longer than its estimate: on T16 the second round's buffer on a corridor
+# net 25 um long was routed over 214 um, around the crowded edge of bank 2, and left -33.9 ps, which a
+# third round mended. A round with nothing to mend passes the database on.
 $(ECO_BANK)/5_eco_1.odb $(ECO_TOP)/5_eco_1.odb: $(ECO_HOME)/%/5_eco_1.odb: $(ECO_HOME)/%/frozen_kit.spef \
 		$(ECO_HOME)/%/synth.v $(ECO_STAGE_SCRIPTS)
 	$(call ECO_STEP,$*,eco/eco_stage.tcl,$(ECO_STAGE_VARIABLES) START_ODB=build/$*/6_final.odb \
 	  START_SPEF=$(ECO_HOME)/$*/frozen_kit.spef ECO_OUT=5_eco_1,eco_1)
 
-$(ECO_BANK)/5_eco.odb $(ECO_TOP)/5_eco.odb: $(ECO_HOME)/%/5_eco.odb: $(ECO_HOME)/%/5_eco_1.odb $(ECO_STAGE_SCRIPTS)
+$(ECO_BANK)/5_eco_2.odb $(ECO_TOP)/5_eco_2.odb: $(ECO_HOME)/%/5_eco_2.odb: $(ECO_HOME)/%/5_eco_1.odb $(ECO_STAGE_SCRIPTS)
 	$(call ECO_STEP,$*,eco/eco_stage.tcl,$(ECO_STAGE_VARIABLES) START_ODB=$(ECO_HOME)/$*/5_eco_1.odb \
-	  START_SPEF=$(ECO_HOME)/$*/5_eco_1.spef ECO_OUT=5_eco,eco_2)
+	  START_SPEF=$(ECO_HOME)/$*/5_eco_1.spef ECO_OUT=5_eco_2,eco_2)
+
+$(ECO_BANK)/5_eco.odb $(ECO_TOP)/5_eco.odb: $(ECO_HOME)/%/5_eco.odb: $(ECO_HOME)/%/5_eco_2.odb $(ECO_STAGE_SCRIPTS)
+	$(call ECO_STEP,$*,eco/eco_stage.tcl,$(ECO_STAGE_VARIABLES) START_ODB=$(ECO_HOME)/$*/5_eco_2.odb \
+	  START_SPEF=$(ECO_HOME)/$*/5_eco_2.spef ECO_OUT=5_eco,eco_3)
 
 # Fill, check, write and extract with the flow's own final stage
 $(ECO_BANK)/6_final.odb $(ECO_TOP)/6_final.odb: $(ECO_HOME)/%/6_final.odb: $(ECO_HOME)/%/5_eco.odb \
@@ -233,7 +239,7 @@ kit-eco-top: $(ECO_TOP)/6_final.odb build/oit_top_eco
 kit-eco: kit-eco-bank kit-eco-top
 
 .PHONY: FORCE kit-eco-bank kit-eco-top kit-eco
-.PRECIOUS: $(ECO_HOME)/%/frozen_kit.spef $(ECO_HOME)/%/5_eco_1.odb $(ECO_HOME)/%/5_eco.odb $(ECO_HOME)/%/6_final.odb
+.PRECIOUS: $(ECO_HOME)/%/frozen_kit.spef $(ECO_HOME)/%/5_eco_1.odb $(ECO_HOME)/%/5_eco_2.odb $(ECO_HOME)/%/5_eco.odb $(ECO_HOME)/%/6_final.odb
 
 # Check each recipe for a banned cell without an allowed twin against the installed kit's functions,
 # and feed the check a recipe with one pin on the wrong input
@@ -324,10 +330,10 @@ $(filter %-shift,$(ECO_FINAL_SESSIONS)): kit-eco-final-%-shift: $(ECO_KIT_STAMP)
 	$(call ECO_STEP,$*,flow/final_timing.tcl,MODE=shift,final_timing_shift)
 
 kit-eco-final-timing-bank: kit-eco-final-oit_bank-func kit-eco-final-oit_bank-shift
-	python3 scripts/check_final.py --layout $(ECO_HOME) --pending signoff/pending oit_bank
+	python3 scripts/check_final.py --layout $(ECO_HOME) --key-suffix _eco --pending signoff/pending oit_bank
 
 kit-eco-final-timing-top: kit-eco-final-oit_top-func kit-eco-final-oit_top-shift
-	python3 scripts/check_final.py --layout $(ECO_HOME) --pending signoff/pending oit_top
+	python3 scripts/check_final.py --layout $(ECO_HOME) --key-suffix _eco --pending signoff/pending oit_top
 
 kit-eco-final-timing: kit-eco-final-timing-bank kit-eco-final-timing-top
 

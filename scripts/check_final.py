@@ -15,7 +15,9 @@ LAYOUT_CHECKS = ("routing", "supply", "grid", "placement", "macros")
 TIMING_HEADER = ["level", "mode", "scene", "check", "worst_ps", "tns_ps", "failing_endpoints"]
 CHECKS_HEADER = ["level", "check", "count", "first"]
 # Rows of signoff/pending that excuse a miss of this gate have keys such as final/oit_top/hold/func/FF,
-# final/oit_bank/drc or final/oit_top/routing, and may hold * and ? as wildcards
+# final/oit_bank/drc or final/oit_top/routing, and may hold * and ? as wildcards. The late kit update's
+# levels are gated with --key-suffix _eco, so that their rows (final/oit_top_eco/...) excuse nothing
+# of the frozen levels and the other way round.
 PENDING_PREFIX = "final/"
 
 
@@ -157,6 +159,7 @@ def main():
     parser.add_argument("--layout", default="build", help="folder of the levels' databases and reports")
     parser.add_argument("--tables", help="folder of the levels' tables, by default the layout folder")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--key-suffix", default="", help="added to the level's name in the pending keys")
     args = parser.parse_args()
     tables = args.tables or args.layout
 
@@ -184,6 +187,9 @@ def main():
             print(f"check_final: FAIL, {error}")
             failures += 1
             continue
+        prefix = f"{PENDING_PREFIX}{level}/"
+        items = [(f"{PENDING_PREFIX}{level}{args.key_suffix}/{key[len(prefix):]}", failed, detail)
+                 if key.startswith(prefix) else (key, failed, detail) for key, failed, detail in items]
         for key, failed, detail in items:
             excused = [row for row in pending if fnmatch.fnmatchcase(key, row)]
             if not failed:
