@@ -560,11 +560,18 @@ grid, as S-T3 did, so the banks alone set that figure:
 .. [#wide] M7 takes no strap wider than 0.544 um (its width table; 0.64 um in the layout rules), so this
    row shows the trend only.
 
-Route run T14 took the last grid (commit 2933cf2). Its placement moved; 151 pins missed their slew limit
-after routing (47 on T13), and the ECO stage
-left -83.8 ps of setup after its first round and 545 router violations after its second. The grid went
-back to T13's (commit 0863f01); the drop at the banks' nodes stays open in ``signoff/pending``. The next
-step is that grid with the long nets' slew mended before the ECO stage, judged on the routed database.
+Route run T14 built the last grid at the grid stage (commit 2933cf2). Its placement moved; 151 pins
+missed their slew limit after routing (47 on T13), and the ECO stage left -83.8 ps of setup after its
+first round and 545 router violations after its second, so the grid went back to T13's (commit
+0863f01). With a cluster alone and M8 and M9 every 10.8 um, the banks read 1.86% and 2.22% (study G3
+in the closure record): M8 and M9 every 5.4 um are needed too.
+
+The top's grid is therefore built in two steps. The grid stage builds T13's grid (M8 and M9 every
+10.8 um, the core's M7 straps over the banks), which placement and the clock tree see. Before global
+routing, the route stage takes the supply straps and pins off and builds the grid again with the bank
+feed of the last row above (``flow/bank_feed.tcl``): the clusters over the banks and M8 and M9 every
+5.4 um, which carry no signals. Route run T16 so kept T13's placement and tree and closed with the ECO
+stage (+7.4 ps setup at SS, +8.2 ps hold at FF, no router violation).
 
 The rows stay filled with plain filler cells. Decap cells are left out, because their M1 can break
 spacing to the finished wiring, and a static drop takes no benefit from them.

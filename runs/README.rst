@@ -431,9 +431,39 @@ the run did not measure the figure.
      - --
      - 0
      - --
+   * - G3
+     - top
+     - closure, fifth round
+     - drop study on T13's tree-stage database (clusters over the banks)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - T16
+     - top
+     - closure, fifth round
+     - route and ECO stages (bank feed built before global routing)
+     - +7.4
+     - 0
+     - +8.2
+     - --
+     - 0
+     - --
+   * - K4
+     - both
+     - kit_eco, closure
+     - kit-update ECO on B8 and T16, three rounds
+     - -2.4
+     - -3.2
+     - +8.4
+     - --
+     - 0
+     - --
 
 Overflow counts tracks over the global router's adjusted capacity; from R-B4 and R-T4 on, every such edge
 still has free tracks. The records are ``first_synthesis.rst``, ``placement.rst``, ``route.rst``, ``eco.rst``,
 ``flat_timing.rst``, ``closure.rst``, ``kit_update.rst``, ``kit_eco.rst``, ``signoff.rst`` and, for the
-testbench, ``mutants.rst``. The studies G1 and G2 stand in the specification's Power section. ``signoff.csv`` holds the
+testbench, ``mutants.rst``. The studies G1 and G2 stand in the specification's Power section, G3 in ``closure.rst``. ``signoff.csv`` holds the
 figures of the last whole sign-off run of each level, written by the sign-off command.

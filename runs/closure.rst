@@ -313,3 +313,77 @@ shorts. The kit update's ECO stage now resets that setting after reading the fro
 (``eco/eco_stage.tcl``), and the frozen stage takes the price from a hook of its own. The frozen check
 of the bank's ECO was tried again on this build (``signoff run signoff/oit_bank_eco.toml --only
 frozen``): it still refuses a final layout equal to its start, so its ``tool:`` row stays.
+
+Fifth round: the bank feed before global routing
+------------------------------------------------
+
+This round took on ``oit_top:ir`` again, and the kit-update ECO that followed from it. The build folder
+was the one of the fourth round (B8, T13 and T15).
+
+Where the drop lies with a cluster alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scratch study (study G3, on the tree stage's database of T13; its scripts are not kept) added straps
+over the banks with pdngen on top of T13's grid and solved the drop of the four banks alone, at 180.6 mW
+each, with the drop check's solver and the layer resistances of study G2:
+
+==========================================================================  =======  =======
+Grid over the banks (study G3, T13's grid below)                             VDD      VSS
+==========================================================================  =======  =======
+cluster of five VDD and six VSS M7 straps on each bank's middle (0.8 um)     1.86%    2.22%
+the same with nine VDD and ten VSS straps                                    1.84%    2.22%
+six of each, shifted 0.4 um so that neither net stands on the middle         1.99%    2.16%
+first row, with M6 at almost no resistance                                   --       0.29%
+first row, with M7, M8 or the V6 to V8 cuts at almost no resistance          --       1.88%, 1.76%, 1.65%
+==========================================================================  =======  =======
+
+The M6 pins between the node and the vias still carry most of the drop, and a wider cluster does not
+shorten that path; what lowers it is a shorter way down from M9, which M8 and M9 every 5.4 um give
+(study G2: 1.31% and 1.60%). A macro grid could not add M8 straps among the core's (pdngen left them
+out), so the feed builds the whole grid again.
+
+Route run T16
+~~~~~~~~~~~~~
+
+Route run T14 had built that grid at the grid stage; its placement moved and it could not be closed.
+A scratch run then took T13's tree-stage database, took the supply straps and pins off, built the grid
+of study G2 on it (the same straps and pins as G2, compared in the DEF) and ran the route and ECO stages:
++10.7 ps setup at SS and +7.9 ps hold at FF, with no router violation. The flow now does this in its
+route stage (``flow/bank_feed.tcl``, commit bc85600): the grid stage builds the grid that placement and
+the tree see, and the route stage builds the grid again with the bank feed before global routing.
+
+``make route -j2`` on that commit rebuilt both levels. The bank's layout is B8 again (GDS sha256
+``e79efe4c7398ae2f...``, as in S-B8), and the top's tree-stage database equals T13's byte for byte.
+Route run T16:
+
+===================================  =========================================================
+Figure (flow, extracted wires)       T16
+===================================  =========================================================
+Global route, congested edges        361 (T13: 275)
+Route stage, SS setup / FF hold      -133.2 ps / -12.9 ps, 0 router violations
+ECO stage, first round               34 pins over their slew limit and 397 registers short of
+                                     50 ps before it; 710 padding cells given back; -5.1 ps
+ECO stage, second round              4 pins over the limit before it; 1,610 cells added;
+                                     +7.4 ps setup at SS, +8.2 ps hold at FF, 0 router
+                                     violations
+Hold cells                           9,620 named ``hold*`` (7.5% of 128,755 cells), 15,393 HB
+                                     cells (12.0%; 9,398 of them hold cells), fill, tap and
+                                     decap cells aside
+===================================  =========================================================
+
+CI's clean clone of commit bc85600 rebuilt the same top (final DEF sha256 ``73a4cffd80f0d800...``).
+Its run failed on the kit-update ECO's top, below.
+
+Kit-update ECO on T16 (run K4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The updated kit left T16 without a banned cell, at -3.3 ps setup at SS on two input port paths. The
+ECO's first round took it to -40.5 ps and its second to -33.9 ps, on
+``u_corridor_stage2.top_node_data[51]`` to ``u_port_stage2.top_node_data[51]``: the second round's slew
+buffer split a corridor net, and the router took the 25 um between ``load_slew151049`` (x = 407.5 um)
+and ``load_slew151225`` (x = 382.5 um) over 214 um of wire, up to y = 151.9 um and back, around the
+crowded edge of bank 2 (250 ps of wire delay). A third round from the second round's extraction
+mended it (commit b7e88a7): -2.4 ps, left on ``frag_valid`` into ``u_input_stage.beat_port[113]`` and
+``[33]``, whose cells are at their largest SLVT sizes and whose capture registers are clocked 97 ps
+before the port budgets' reference register; the ECO keeps the clock tree. That miss is listed in
+``signoff/pending`` under the ECO's own key (``final/oit_top_eco/setup/func/SS``).

@@ -248,3 +248,33 @@ in 21 minutes. On the updated kit's Liberty and extraction: setup +76.2 ps (func
 (FF), static drop 0.64% (VDD) and 0.62% (VSS), power 180.8 mW. ``frozen`` was run on its own with
 the same build and still refuses the layout (``frozen.start is the final layout itself``), so the bank's
 ECO cannot reach ``SIGNOFF PASS``; the row ``oit_bank_eco:frozen`` stays.
+
+Run K4 on T16
+-------------
+
+``make kit-eco-ci kit-eco-kept`` on CI's clean clone, at commit bc85600 first and then b7e88a7 (bank B8,
+top T16; record ``closure.rst``, "Fifth round"). The updated kit left neither level with a banned cell.
+The bank again needed nothing. The frozen top read -3.3 ps at SS on the updated kit, with 2 failing
+endpoints and 24 limit violations:
+
+=======  ==========================  ========================  =====================================
+Round    Before                      After (SS setup, FF hold)  Cells
+=======  ==========================  ========================  =====================================
+1        -3.3 ps, 24 limit misses    -40.5 ps, +8.4 ps          200 added, 183 resized, 3 moved,
+                                                                620 nets routed again
+2        -40.5 ps, 6 limit misses    -33.9 ps, +8.4 ps          6 added, 10 resized, 29 nets
+3        -33.9 ps, 1 limit miss      -2.4 ps, +8.4 ps           1 added, 3 resized, 6 nets
+=======  ==========================  ========================  =====================================
+
+On commit bc85600, with two rounds, CI failed on the ECO top's final gate (-33.9 ps at SS on
+``u_corridor_stage2.top_node_data[51]`` into ``u_port_stage2``, a slew buffer's net of 25 um routed over
+214 um). The third round (commit b7e88a7) mended that path. Left: -2.4 ps and -0.8 ps at SS on
+``frag_valid`` into ``u_input_stage.beat_port[113]`` and ``[33]``, which no cell change reaches (listed as
+``final/oit_top_eco/setup/func/SS``). Both ECO netlists are equivalent to the RTL (bank 8.9 s, top 25.8 s),
+every bad input of the kit and banned-cell checks failed, and ``make kit-eco-kept``::
+
+   check_kept: oit_bank: 53323 standard cells without fillers, 0 added, 0 removed, 0 resized, 0 moved
+   check_kept: oit_top: 146791 standard cells without fillers, 207 added, 0 removed, 190 resized, 3 moved
+   check_kept: oit_top: 4564 rows, 24 macros, 2782 ports compared, 0 changed
+
+The whole sign-off of either ECO level did not run this round.
