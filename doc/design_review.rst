@@ -242,6 +242,15 @@ closure round. Each case below held, and was mended as given, except where its f
      - The drop check hangs each bank's whole current on one node at its middle, which the core's M7
        straps miss by 4.6 and 6.2 um, so the bank's M6 pins read 4.83% of drop there.
      - high
-     - Open. A cluster of M7 straps on each bank's middle with M8 and M9 every 5.4 um reads 1.31% and
-       1.60% in grid study G2, but the ECO stage could not close its route T14.
-     - study G2, route run T14; listed as ``oit_top:ir``
+     - A cluster of M7 straps on each bank's middle with M8 and M9 every 5.4 um, built before global
+       routing on the grid stage's placement and tree (``flow/bank_feed.tcl``): 1.31% and 1.60%.
+     - studies G2 and G3, route run T16, ir check of whole run S-T5
+   * - 11
+     - With the bank feed, two clock trunk nets at the corridor's edge above bank 2 took detours
+       (``clknet_8_2_0_clk`` 114.3 um on T16 against 35.7 um on T13, the feed being the only change),
+       so four of bank 1's port registers are clocked up to 61.3 ps after the mean at SS (limit
+       43.45 ps).
+     - medium
+     - Open: the route stage already reads the port registers within 64.3 ps of the mean (T13:
+       18.9 ps), and nothing gates on it before sign-off.
+     - clocks check of whole run S-T5; listed as ``oit_top:clocks``

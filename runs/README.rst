@@ -461,6 +461,16 @@ the run did not measure the figure.
      - --
      - 0
      - --
+   * - F7
+     - both
+     - closure, fifth round
+     - flat timing of T16 and B8
+     - +7.4
+     - 0
+     - +8.2
+     - --
+     - --
+     - --
 
 Overflow counts tracks over the global router's adjusted capacity; from R-B4 and R-T4 on, every such edge
 still has free tracks. The records are ``first_synthesis.rst``, ``placement.rst``, ``route.rst``, ``eco.rst``,

@@ -387,3 +387,31 @@ mended it (commit b7e88a7): -2.4 ps, left on ``frag_valid`` into ``u_input_stage
 ``[33]``, whose cells are at their largest SLVT sizes and whose capture registers are clocked 97 ps
 before the port budgets' reference register; the ECO keeps the clock tree. That miss is listed in
 ``signoff/pending`` under the ECO's own key (``final/oit_top_eco/setup/func/SS``).
+
+Whole run S-T5 and the project's checks on B8 and T16
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Whole run S-T5 (record ``signoff.rst``) passed the static drop (1.31% VDD, 1.60% VSS, the figures of
+study G2), timing in every mode and corner (+12.6 ps setup at func SS, +7.4 ps hold at FF), DRC, LVS,
+routing and electrical rules, and failed only the clocks check: four of bank 1's port registers in
+``u_port_stage1`` are clocked up to 61.3 ps after the mean at SS (limit 43.45 ps). The route stage's own
+report already read the port registers within 64.3 ps of the mean on T16, against 18.9 ps on T13 with
+the same tree. On the way to those registers, two clock trunk nets at the corridor's edge above bank 2
+took detours on T16 (``clknet_8_2_0_clk`` 114.3 um against 35.7 um on T13, ``clknet_7_3_0_clk`` 89.5 um
+against 33.2 um); the grid is the only change between the two, and the cause of the detours in the
+router was not traced further. Next: route the clock nets ahead of the others, or hold the route stage to
+the port skew bound, and judge it at the route stage before a whole run.
+
+=================================  ===========================================================
+Check on B8 and T16                Result
+=================================  ===========================================================
+Kit-update margin                  on S-T5's extraction: crossbar to bank 75.5 ps, corridor 59.3 ps,
+                                   write-out 58.8 ps; pass (flow extraction 62.2, 54.5, 52.5 ps)
+Flat timing F7                     pass without ``FLAT_ALLOW_NEGATIVE``: func SS setup +7.4 ps, FF
+                                   hold +8.2 ps; shift SS setup +159.0 ps, FF hold +8.2 ps; bank
+                                   copies +62.6 ps setup at worst
+Kit-update ECO K4                  three rounds, -2.4 ps left at SS (listed); record ``kit_eco.rst``
+SLVT share                         bank 3.2%, top 15.7%, all levels 8.1% (CI's build of bc85600)
+CI from a clean clone              commit bc85600: failed on the ECO top's gate after 27 min 35 s;
+                                   commit d8785e5: passed in 27 min 21 s, beside S-T5
+=================================  ===========================================================

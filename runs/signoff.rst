@@ -314,3 +314,43 @@ T13's grid; its cause and the grid study are in the specification's Power sectio
 
 After S-T4, ``make kit-margin`` read T15 on the run's own extraction: crossbar to bank 94.8 ps, corridor
 60.0 ps, write-out 67.4 ps, every group over the 43 ps kept for the kit update (pass).
+
+Fifth round: whole run S-T5
+---------------------------
+
+Top, whole run S-T5
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/oit_top.toml -j 8 --record`` on a checkout of commit bc85600 and route run T16
+(bank B8, whose GDS equals S-B8's). A first start at 16:42 was killed by the kernel for lack of memory
+37 minutes in (the sign-off held 18.6 GB while CI's clean clone ran beside it); the run recorded here
+started at 17:28, alone but for short project checks. It took 243 minutes. Verdict: ``SIGNOFF FAIL oit_top (not signed off): 28 passed; failed: clocks``.
+
+=======================================  ===========================================================
+Figure (run S-T5)                        Value
+=======================================  ===========================================================
+Setup slack, func SS / TT / FF           +12.6 / +101.7 / +148.3 ps; shift SS +160.1 ps
+Hold slack, worst mode and corner        +7.4 ps (FF); SS +22.3 ps, TT +13.6 ps
+Static IR drop                           1.31% VDD (9.1 mV at ``u_bank1``), 1.60% VSS (11.2 mV at
+                                         ``u_bank0``), limit 2%
+Port register skew (clocks)              61.3 ps at SS, 4 of 2,686 over 43.45 ps; 47.3 ps at TT,
+                                         2 over; listed as ``oit_top:clocks``
+Power, TT, testbench workload            962.1 mW, each bank counted at 180.6 mW
+Mutants                                  27 of 30 and 19 of 20 caught
+Placed cells (fill, tap aside)           128,731; cell area 20,548 um2; wire 2,524,751 um
+DRC, router markers                      0 and 0
+=======================================  ===========================================================
+
+Setup and hold are the worst slacks of the run's own timing tables (``timing/<mode>/<corner>/sta.tsv``).
+The drop map of VDD is ``oit_top_drop_S-T5.png`` (drawn by ``scripts/drop_map.py`` from the run's
+``ir/VDD.voltage.csv``).
+
+Passed: lock, size, structure, bench, design, coverage, equiv, rtl, crossings, placement, gatesim,
+mutants, grid, electrical, parasitics, slack, corners, power, exceptions, constrained, sdc, macros, ir,
+lvs, routing, drc, levels and goals. Failed: clocks (port register skew), which the pending list of that
+commit did not name; it is listed now as ``oit_top:clocks`` with its figure and the detours of the two
+clock trunk nets (record ``closure.rst``, "Fifth round").
+
+After S-T5, ``make kit-margin`` read T16 on the run's own extraction: crossbar to bank 75.5 ps, corridor
+59.3 ps, write-out 58.8 ps, every group over the 43 ps kept for the kit update (pass). The bank's whole
+run S-B8 stands for this build, since the bank's GDS is byte for byte the one it judged.

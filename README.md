@@ -9,7 +9,7 @@ register-file macros.
 
 ![Routed top level with its four banks](runs/oit_top_route.png)
 
-The bank is signed off: its whole sign-off run S-B8 gave `SIGNOFF PASS` (layout B8, commit 0e3eb65; the GDS merge now writes no date, so a rebuild gives the same file). The top is **not signed off**. Its whole run S-T4 on route run T15 (commit fe9c348) gave `SIGNOFF OPEN oit_top (not signed off): 28 passed; open: ir` in 202 minutes: timing met in every mode and corner, and equivalence, the RTL comparison, mutants, LVS, DRC, electrical rules and the levels check passed. The static drop check still reads 4.83% on VDD and 4.71% on VSS (limit 2%) at the node of a bank, where the check hangs each bank's whole 180.6 mW; a denser grid over the banks met it in a study (1.31% and 1.60%) but its layout T14 could not be closed, and it is listed in `signoff/pending`. The results are in [runs/signoff.rst](runs/signoff.rst) and
+The bank is signed off: its whole sign-off run S-B8 gave `SIGNOFF PASS` (layout B8, commit 0e3eb65; the GDS merge writes no date, so a rebuild gives the same file, and the rebuild of this round did). The top is **not signed off**. Its whole run S-T5 on route run T16 (commit bc85600) gave `SIGNOFF FAIL oit_top (not signed off): 28 passed; failed: clocks` in 243 minutes: timing met in every mode and corner, and equivalence, the RTL comparison, mutants, LVS, DRC, routing, electrical rules, the static drop and the levels check passed. The static drop now passes (1.31% VDD, 1.60% VSS, limit 2%): the route stage builds the grid again before global routing with a cluster of M7 straps on each bank's middle and M8 and M9 every 5.4 um, on the grid stage's placement and tree. The clocks check fails on port register skew: 61.3 ps at SS on four of bank 1's port registers (limit 43.45 ps), after two clock trunk nets at the corridor's edge above bank 2 took detours; it is listed in `signoff/pending`. The earlier whole run S-T4 on T15 had passed all but the drop. The results are in [runs/signoff.rst](runs/signoff.rst) and
 [runs/closure.rst](runs/closure.rst), and open items are listed in `signoff/pending`. Both levels are
 synthesized, placed, clock-tree built, routed and mended by an ECO stage at full size to GDS with no router
 violation. The late kit update is applied by a script and an ECO stage at both levels
@@ -24,36 +24,38 @@ registers are in [doc/interface.rst](doc/interface.rst), chip integration is des
 
 Figures after routing are the flow's own, on extracted wires, unless a sign-off run is named. Every figure
 that touches a register file rests on its typical-only timing view and is an estimate. The bank's layout
-is B8 and the top's T15 (T13's placement and routing with the ECO stage of commit 0c7f987, which gives back
-hold padding and aims the corridor and write-out paths at the kit margin); the whole runs are S-B8 and S-T4.
+is B8 and the top's T16 (T13's placement and tree, the bank feed built before global routing, and the ECO
+stage that gives back hold padding and aims the corridor and write-out paths at the kit margin); the whole
+runs are S-B8 and S-T5.
 
 | Target | Limit | Measured | Where it comes from |
 |---|---|---|---|
 | Clock at SS, 5% OCV, bank | 869 ps, slack >= 0 | +83.7 ps setup | whole sign-off run S-B8 on B8 |
 | Hold at SS and FF, bank | slack >= 0 | +12.9 ps (FF) | whole sign-off run S-B8 |
-| Clock at SS, 5% OCV, top | 869 ps, slack >= 0 | +11.7 ps setup (func, SS); every mode and corner met | whole sign-off run S-T4 on T15 |
-| Hold at SS and FF, top | slack >= 0 | +5.9 ps at FF, both modes | whole sign-off run S-T4 |
-| Flat timing, top with four banks | slack >= 0 | setup +10.2 ps (func, SS), hold +8.1 ps (FF), counted from the top's own reference register | flat timing run F6 on T15 and B8 |
-| Port registers from the mean clock arrival | 30 ps | bank 7.9 ps, top 20.4 ps (SS) | route runs B8 and T12 |
-| Router DRC, overflow | none | 0 markers at both levels; the global route of T13 and T15 reports 275 congested edges at the crossbar's corner below bank 1, which detailed routing clears | B8, T15 (`make final-timing`) |
-| Slew limit | 320 ps | no pin over at any corner | electrical check of S-T4 |
-| SLVT share | at most 25% of cells | bank 3.2%, top 13.3%, all levels 7.0% | `make checks` on B8 and T15 (CI's build of commit cab70c6) |
-| Static IR drop | 1.0% bank, 2.0% top | bank 0.64% (S-B8); **top 4.83% VDD, 4.71% VSS, at the banks' nodes: not met** (the check hangs each bank's current on one node at its middle; a denser grid over the banks read 1.31% and 1.60% in study G2, but its layout T14 could not be closed) | S-B8, S-T4, study G2 |
-| Power | | bank 180.6 mW at TT on the workload (113.9 mW in its 18 register files); top 960.8 mW: each bank at 180.6 mW and the hub 238.4 mW | S-B8, S-T4 |
+| Clock at SS, 5% OCV, top | 869 ps, slack >= 0 | +12.6 ps setup (func, SS), +101.7 ps (TT), +148.3 ps (FF), shift +160.1 ps (SS); every mode and corner met | whole sign-off run S-T5 on T16 |
+| Hold at SS and FF, top | slack >= 0 | +7.4 ps at FF, both modes | whole sign-off run S-T5 |
+| Flat timing, top with four banks | slack >= 0 | setup +7.4 ps (func, SS), hold +8.2 ps (FF), counted from the top's own reference register; bank copies +62.6 ps setup at worst | flat timing run F7 on T16 and B8 |
+| Port registers from the mean clock arrival | 30 ps in the plan; 43.45 ps (5%) in sign-off | bank 7.9 ps (B8); **top 61.3 ps at SS on 4 of 2,686 registers: not met** (T13 and T15: within 18.9 ps) | route run B8, clocks check of S-T5 |
+| Router DRC, overflow | none | 0 markers at both levels; the global route of T16 reports 361 congested edges (T13: 275), most at the crossbar's corner below bank 1, which detailed routing clears | B8, T16 (`make final-timing`) |
+| Slew limit | 320 ps | no pin over at any corner | electrical check of S-T5 |
+| SLVT share | at most 25% of cells | bank 3.2%, top 15.7%, all levels 8.1% | `make checks` on B8 and T16 (CI's build of commit bc85600) |
+| Static IR drop | 1.0% bank, 2.0% top | bank 0.64% (S-B8); top 1.31% VDD (at `u_bank1`), 1.60% VSS (at `u_bank0`), with each bank's whole current on one node at its middle (S-T4 on T15's grid: 4.83% and 4.71%) | S-B8, S-T5, studies G2 and G3 |
+| Power | | bank 180.6 mW at TT on the workload (113.9 mW in its 18 register files); top 962.1 mW: each bank at 180.6 mW and the hub 239.7 mW | S-B8, S-T5 |
 | Fragment to node latency | at most 14 cycles | 11 cycles (bank 2 and 3; 9 at banks 0 and 1) | testbench run `latency`, sign-off bench check |
 | Sustained throughput | at least 7,600 fragments per kcycle | 8,000 | testbench run `workload` |
 | Lockstep throughput | about 6,000 (node-path bound) | 5,800 | testbench run `lockstep` |
-| Mutants caught | 85% of 30, 70% of 20 | bank 28 of 30 and 19 of 20; top 27 of 30 and 19 of 20 | S-B8, S-T4 |
+| Mutants caught | 85% of 30, 70% of 20 | bank 28 of 30 and 19 of 20; top 27 of 30 and 19 of 20 | S-B8, S-T5 |
 | Synthesized cells | 110,000 a level at most | bank 41,826, top 84,911 | S-B6, synthesis of commit b990e98 |
 | Placed instances | about 260,000 and 92 macros | 324,198 (four banks of 50,207 and the top's 123,370, fill and taps aside) and 92 register files | B8, T12 |
-| Hold cells at the top | under 10% of its cells | 6,501 cells named hold (5.3% of 122,662), 11,850 HB delay cells (9.7%); T9 had 19,215 and 25,344 | T15 (count in runs/closure.rst), study C1 |
-| Kit-update margin (corridor, write-out) | 43 ps kept | crossbar to bank 94.8 ps, corridor 60.0 ps, write-out 67.4 ps (85.2, 48.8 and 60.0 ps on the flow's extraction) | `make kit-margin` on T15 with the extraction of S-T4 |
-| Late kit update by ECO | no banned cell, all targets on the new capacitance | no banned cell at either level; the bank needs no change (+65.3 ps), the top's ECO adds 465 cells, resizes 416 and moves 5 (from -22.3 to +5.3 ps setup at SS, +7.9 ps hold at FF); the bank ECO's checks pass but for the frozen check (P-BE1 on B8: +76.2 ps, +13.2 ps, 0.64% drop); the top ECO's sign-off has not run | `make kit-eco-ci` on B8 and T15 (run K3), partial run P-BE1 |
-| CI time from a clean clone | under 60 minutes | 32 min 12 s, beside the top's whole sign-off run S-T4 | `.ci/run` on commit cab70c6 |
+| Hold cells at the top | under 10% of its cells | 9,620 cells named hold (7.5% of 128,755); 15,393 HB cells (12.0%), 9,398 of them hold cells and most of the rest buffers of timing repair; T15 had 6,501 and 11,850, T9 19,215 and 25,344 | T16 (count in runs/closure.rst), study C1 |
+| Kit-update margin (corridor, write-out) | 43 ps kept | crossbar to bank 75.5 ps, corridor 59.3 ps, write-out 58.8 ps (62.2, 54.5 and 52.5 ps on the flow's extraction) | `make kit-margin` on T16 with the extraction of S-T5 |
+| Late kit update by ECO | no banned cell, all targets on the new capacitance | no banned cell at either level; the bank needs no change (+65.3 ps); the top's ECO adds 207 cells, resizes 190 and moves 3 in three rounds, **from -3.3 to -2.4 ps setup at SS: not met** on two input port paths (`frag_valid`), +8.4 ps hold at FF (listed; on T15, run K3 reached +5.3 ps); the bank ECO's checks pass but for the frozen check (P-BE1 on B8: +76.2 ps, +13.2 ps, 0.64% drop); the top ECO's sign-off has not run | `make kit-eco-ci` on B8 and T16 (run K4), partial run P-BE1 |
+| CI time from a clean clone | under 60 minutes | 27 min 21 s, beside the top's whole sign-off run S-T5 | `.ci/run` on commit d8785e5 |
 
-Open, each with its figure in `signoff/pending` or above: the top's static drop at the banks, and the ECO's
-sign-off, whose bank run the frozen check cannot judge (a `tool:` row) and whose top run was not made;
-release 1.0 has not been made.
+Open, each with its figure in `signoff/pending` or above: the top's port register skew (clocks check), the
+top ECO's setup at SS on the updated kit (-2.4 ps on two input port paths), and the ECO's sign-off, whose
+bank run the frozen check cannot judge (a `tool:` row) and whose top run was not made; release 1.0 has
+not been made.
 
 `LANES_PER_BANK` stays at 4: no level comes near 110,000 synthesized cells, and at 4 the design holds its 92
 register-file macros.
