@@ -17,6 +17,9 @@ export CTS_ARGS = -max_skew 30 -max_slew 50
 # Tool settings sourced before each timing repair
 export REPAIR_HOOK = tools/hooks/repair.tcl
 
+# Length bounds on the clock nets before global routing, for levels that set them
+export CLOCK_ROUTE_HOOK = tools/hooks/clock_route.tcl
+
 # Repair options of the ECO stage on the routed database
 export ECO_HOOK = tools/hooks/eco.tcl
 
