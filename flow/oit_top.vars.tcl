@@ -30,6 +30,14 @@ set pin_layers_vertical {M5 M7}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set global_route_adjustments {M2 0.35 M3 0.2 M4 0.1 M5 0.15 M6 0.1 M7 0.1}
+# Each clock net's wire is bounded to 1.5 times its pins' bounding box and 10 um more, which a
+# Steiner tree of its pins stays within, so that the routers take the clock nets first. Without the
+# bound, the global router led two trunk nets at the corridor's edge above bank 2 up and round the
+# crowded gcells there, 114 um for 35 um and 90 um for 34 um, behind a BUFx3 and a BUFx4 that the
+# tree had sized for the short wire, and the port registers below them came 64 ps late against the
+# mean at SS (route run T16). With the bound they read 24 ps (route run T17). The bank keeps its
+# routing without a bound: its routed tree meets its skew limits (sign-off run S-B8).
+set clock_length_bound {1.5 10.0}
 
 # Power grid
 # The grid stage's straps, which placement and the clock tree see

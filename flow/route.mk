@@ -6,7 +6,8 @@ ROUTE_VARIABLES = SIGNOFF_MODE=layout
 build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/scenes.tcl flow/port_buffers.tcl
 	$(call PNR_STAGE,$*,cts,$(ROUTE_VARIABLES))
 
-build/%/5_route.odb: build/%/4_cts.odb flow/route.tcl flow/scenes.tcl flow/port_buffers.tcl flow/bank_feed.tcl flow/pdn_%.tcl
+build/%/5_route.odb: build/%/4_cts.odb flow/route.tcl flow/scenes.tcl flow/port_buffers.tcl flow/bank_feed.tcl flow/pdn_%.tcl \
+		flow/%.vars.tcl $(CLOCK_ROUTE_HOOK)
 	$(call PNR_STAGE,$*,route,$(ROUTE_VARIABLES))
 
 # Mend the last timing and slew misses on the routed database, in two rounds. A level without a miss

@@ -13,6 +13,14 @@ if {[llength $block_masters] > 0} {
   source [file dirname [info script]]/bank_feed.tcl
 }
 
+# Bound the clock nets' wire length, on a level that sets the bound, with the tool include's command
+if {[info exists clock_length_bound]} {
+  if {![info exists ::env(CLOCK_ROUTE_HOOK)]} {
+    error "CLOCK_ROUTE_HOOK is not set, so the clock nets of $design would be routed without their bound"
+  }
+  source $::env(CLOCK_ROUTE_HOOK)
+}
+
 # Keep part of each layer's tracks for the detailed router
 foreach {layers adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
