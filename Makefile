@@ -62,16 +62,30 @@ signoff-front:
 	signoff run signoff/oit_bank.toml --only lock,design,bench,coverage,mutants --out build/signoff/front_bank
 	signoff run signoff/oit_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/front_top
 
-# Rebuild every level to GDS, and run the whole sign-off of the bank and then of the top, with the
-# project's own checks. It runs outside CI. Every step runs, and the target fails at the end if any
-# failed.
+# Rebuild every level to GDS, frozen and after the kit update's ECO, and run the project's checks and
+# the four whole sign-off runs, one at a time (each takes up to 18 GB; the top's about four hours).
+# The kit margin reads the top's own sign-off extraction, so it runs after that run. Only when
+# everything has passed do the release runs follow. Every step runs, and the target fails at the end
+# if any failed.
+SIGNOFF_CONFIGS = oit_bank oit_top oit_bank_eco oit_top_eco
+SIGNOFF_CORES ?= 8
+
 signoff:
 	failed=0; \
-	$(MAKE) route || failed=1; \
-	$(MAKE) check-floorplan checks equiv || failed=1; \
-	$(MAKE) final-timing flat-timing kit-margin || failed=1; \
-	signoff run signoff/oit_bank.toml || failed=1; \
-	signoff run signoff/oit_top.toml || failed=1; \
+	$(MAKE) route kit-eco || failed=1; \
+	$(MAKE) check-floorplan checks equiv final-timing flat-timing kit-eco-ci kit-eco-kept || failed=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) --record || failed=1; \
+	done; \
+	$(MAKE) kit-margin || failed=1; \
+	if [ $$failed = 0 ]; then \
+	  for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) --release --out build/signoff/release/$$config \
+	      || failed=1; \
+	  done; \
+	else \
+	  echo "signoff: a step failed, so the release runs are not made"; \
+	fi; \
 	exit $$failed
 
 # CI builds both levels first, then runs its checks three at a time, the kit update's ECO of both

@@ -78,7 +78,7 @@ counts as signed off; items not met yet are listed in `signoff/pending`.
 | `make final-timing` | timing of both routed levels in every mode and corner, with their routing, supply and macro checks |
 | `make flat-timing` | flat timing of the routed top with its four bank copies, in both modes at SS and FF |
 | `make kit-eco`, `make handoff` | the late kit update and its ECO of both levels; the views of the frozen levels and of their ECO |
-| `make signoff` | every level rebuilt to GDS, the project's checks, final and flat timing, the kit-update margin, and the whole sign-off run of the bank and then of the top (outside CI; about three hours, and about 20 GB of memory for the top's run alone) |
+| `make signoff` | every level rebuilt to GDS, frozen and after the kit update's ECO; the project's checks, final and flat timing and the ECO's own checks; the whole sign-off runs of the bank, the top and their two ECO levels, one at a time with `--record`; the kit-update margin on the top's sign-off extraction; and, only if all of that passed, the four release runs (`--release`). Outside CI; the top's whole run alone took about four hours and 18 GB (S-T5). The target has not yet run whole, end to end |
 | `make model` | the protocol models (outside CI; needs the `rumur` package) |
 
 CI runs `.ci/run`, which installs the system packages it uses and calls `make ci`. Make `build/` a link to a
