@@ -2,6 +2,11 @@
 include = "signoff/oit_top.limits.toml"
 design = "design.json"
 
+# Tool time-outs five times their default. In whole run S-T6 the audit of the constraints at func SS
+# had not finished after 60 minutes at the default of three (the shift SS audit took 57), so
+# sdc, exceptions, constrained and clocks were not judged.
+patience = 5
+
 [files]
 synth = "build/oit_top/synth.v"
 def = "build/oit_top/final.def"
