@@ -251,6 +251,12 @@ closure round. Each case below held, and was mended as given, except where its f
        so four of bank 1's port registers are clocked up to 61.3 ps after the mean at SS (limit
        43.45 ps).
      - medium
-     - Open: the route stage already reads the port registers within 64.3 ps of the mean (T13:
-       18.9 ps), and nothing gates on it before sign-off.
-     - clocks check of whole run S-T5; listed as ``oit_top:clocks``
+     - The global router had led both nets round crowded gcells along the corridor's edge, behind a
+       BUFx3 and a BUFx4 sized for the short wire. The route stage now bounds each of the top's clock
+       nets to 1.5 times its pins' bounding box plus 10 um before global routing, which the routers
+       take first (``tools/hooks/clock_route.tcl``): the nets are 40.6 and 35.7 um long on T17, and
+       the port registers within 23.8 ps of the mean at SS in the flow's report. Sign-off has not
+       judged T17's port skew yet: whole run S-T6 timed out in the constraints audit that the clocks
+       check reads.
+     - clocks check of whole run S-T5; route run T17; whole run S-T6 (not judged); listed as
+       ``oit_top:clocks``

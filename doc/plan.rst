@@ -571,7 +571,12 @@ The top's grid is therefore built in two steps. The grid stage builds T13's grid
 routing, the route stage takes the supply straps and pins off and builds the grid again with the bank
 feed of the last row above (``flow/bank_feed.tcl``): the clusters over the banks and M8 and M9 every
 5.4 um, which carry no signals. Route run T16 so kept T13's placement and tree and closed with the ECO
-stage (+7.4 ps setup at SS, +8.2 ps hold at FF, no router violation).
+stage (+7.4 ps setup at SS, +8.2 ps hold at FF, no router violation). On T16, though, the global router
+led two clock trunk nets at the corridor's edge above bank 2 round crowded gcells, and the port registers
+below them came 61.3 ps late against the mean at SS (whole run S-T5; 43.45 ps allowed). The route stage
+therefore bounds each of the top's clock nets to 1.5 times its pins' bounding box plus 10 um before
+global routing, which the routers then take first: route run T17 reads the port registers within
+23.8 ps of the mean and closes at +13.1 ps setup at SS and +8.3 ps hold at FF.
 
 The rows stay filled with plain filler cells. Decap cells are left out, because their M1 can break
 spacing to the finished wiring, and a static drop takes no benefit from them.

@@ -471,6 +471,36 @@ the run did not measure the figure.
      - --
      - --
      - --
+   * - T17
+     - top
+     - closure, sixth round
+     - route and ECO stages (clock nets' length bounded before global routing)
+     - +13.1
+     - 0
+     - +8.3
+     - --
+     - 0
+     - --
+   * - F8
+     - both
+     - closure, sixth round
+     - flat timing of T17 and B8
+     - +13.1
+     - 0
+     - +8.3
+     - --
+     - --
+     - --
+   * - K5
+     - both
+     - kit_eco, closure
+     - kit-update ECO on B8 and T17, three rounds
+     - +11.6
+     - 0
+     - +8.1
+     - --
+     - 0
+     - --
 
 Overflow counts tracks over the global router's adjusted capacity; from R-B4 and R-T4 on, every such edge
 still has free tracks. The records are ``first_synthesis.rst``, ``placement.rst``, ``route.rst``, ``eco.rst``,

@@ -415,3 +415,98 @@ SLVT share                         bank 3.2%, top 15.7%, all levels 8.1% (CI's b
 CI from a clean clone              commit bc85600: failed on the ECO top's gate after 27 min 35 s;
                                    commit d8785e5: passed in 27 min 21 s, beside S-T5
 =================================  ===========================================================
+
+Sixth round: clock nets routed first
+------------------------------------
+
+This round took on ``oit_top:clocks``. The machine was new, so ``make route -j3`` first rebuilt both
+levels from the committed files on commit 9cbc9d6: the bank's GDS came out as S-B8's (sha256
+``e79efe4c7398ae2f...``) and the top as T16, with the route stage again reading the port registers
+within 64.3 ps of the mean at SS.
+
+Where the late port registers hang
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scratch script (not kept) on T16's routed database and its extraction listed the port registers by their clock
+arrival against the mean of all registers at SS (619.2 ps), and walked each one's clock path back to the
+port. The four latest (``u_port_stage1.bank_lane_data[378]`` and ``[231]`` at +64.3 and +62.5 ps,
+``u_control.u_axi_master.g_bank[3].u_beat_buffer.gen_entry[0].entry_q[249]`` at +57.9 ps and
+``u_port_stage3.top_node_index[19]`` at +57.2 ps) all hang below ``clkbuf_7_3_0_clk`` (BUFx4) and
+``clkbuf_8_2_0_clk`` (BUFx3), two trunk buffers at y = 110 to 112 um, just above bank 2's top edge
+(y = 108 um). The first drives 89.5 um of wire for a bounding box of 33.6 um, the second 114.3 um for
+35.3 um into the input of a BUFx24: the wire of ``clknet_8_2_0_clk`` rises on M7 to y = 141 to 148 um,
+crosses on M6 there and comes back down. The global route's guide of that net already takes this way,
+so the global router, not the detailed router, led it round the crowded horizontal tracks along the
+corridor's edge; the tree had sized both buffers for the short wire. At the tree stage the same
+registers were within 15.1 ps of the mean.
+
+Route run T17
+~~~~~~~~~~~~~
+
+The route stage now bounds each clock net's wire length before global routing, for a level that sets
+``clock_length_bound`` in its vars file: 1.5 times the net's pins' bounding box plus 10 um, which a
+Steiner tree of its pins stays within. The layout tool's routers take such nets first and let them give
+way last (``tools/hooks/clock_route.tcl``, commits 6e443e0 and ec2b008). The top sets the bound for its
+3,233 clock nets; the bank sets none, and its GDS stays S-B8's.
+
+A scratch run from T16's tree-stage database judged the change at the route stage first; the flow's run
+on commit ec2b008 then gave the same ECO-stage DEF (sha256 ``ba5a29ccb4792d1c...``). The global route is
+T16's (the same guides, 361 congested edges); the detailed router kept the clock nets short
+(``clknet_8_2_0_clk`` 40.6 um, ``clknet_7_3_0_clk`` 35.7 um).
+
+===================================  =========================================================
+Figure (flow, extracted wires)       T17
+===================================  =========================================================
+Port registers from the mean, SS     route stage 24.1 ps, after the ECO stage 23.8 ps (T16:
+                                     64.3 ps, T13: 18.9 ps); FF 13.4 ps
+Route stage, SS setup / FF hold      -179.9 ps / -12.9 ps, 0 router violations (T16: -133.2 ps;
+                                     the late clock of T16's ``u_port_stage1`` registers had
+                                     given bank 1's output paths 47 ps of setup)
+ECO stage, first round               34 pins over their slew limit and 439 registers short of
+                                     50 ps before it; 1,112 padding cells given back, 62 cells
+                                     added, 280 resized or moved; +2.2 ps setup at SS
+ECO stage, second round              759 cells added, 482 resized or moved, 4 removed;
+                                     +13.1 ps setup at SS, +8.3 ps hold at FF, 0 router
+                                     violations
+Hold cells                           9,235 named ``hold*`` (7.2% of 127,518 cells, counted in
+                                     the final netlist with fill, tap and decap cells aside),
+                                     14,815 HB cells (11.6%; 9,061 of them hold cells)
+===================================  =========================================================
+
+Flat timing run F8 on T17 and B8 (``make flat-timing``) passed without ``FLAT_ALLOW_NEGATIVE``: func SS
+setup +13.1 ps, FF hold +8.3 ps; shift SS setup +159.9 ps, FF hold +8.3 ps; the bank copies +38.6 ps
+setup at worst (``u_bank3``).
+
+Kit-update ECO on T17 (run K5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The updated kit left T17 without a banned cell, at -1.9 ps setup at SS. The three rounds end at
++11.6 ps setup at SS and +8.1 ps hold at FF, with no limit violation; the pending row of K4's miss
+(``final/oit_top_eco/setup/func/SS``) is taken out. Record ``kit_eco.rst``, "Run K5 on T17".
+
+Whole run S-T6 and the project's checks on B8 and T17
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Whole run S-T6 on T17 (record ``signoff.rst``) passed timing in every mode and corner (+14.6 ps setup at
+func SS, +7.7 ps hold at FF), DRC, LVS, routing, electrical rules and the mutants (27 of 30, 19 of 20),
+and ended ``SIGNOFF FAIL``: the constraints audit at func SS timed out after 60 minutes, so sdc,
+exceptions, constrained and clocks were not judged, and the levels check failed because no whole run of
+the bank had judged its GDS on this new machine, so the top counted the banks at their Liberty views'
+power (239.3 mW in all) and its drop figure (0.60%) says nothing of the banks' current. Both top
+configurations now set ``patience = 5``. The next whole run of the top needs the bank's whole run on
+the same build before it, as ``make signoff`` orders them.
+
+=================================  ===========================================================
+Check on B8 and T17                Result
+=================================  ===========================================================
+Kit-update margin                  on S-T6's extraction: crossbar to bank 95.0 ps, corridor 59.2 ps,
+                                   write-out 57.0 ps; pass (flow extraction 79.7, 51.0 and
+                                   40.7 ps, where the script fails on two write-out endpoints)
+Flat timing F8                     pass (figures above)
+Kit-update ECO K5                  three rounds, +11.6 ps setup at SS, +8.1 ps hold at FF; record
+                                   ``kit_eco.rst``
+SLVT share                         bank 3.2%, top 15.0%, all levels 7.8% (CI's clone of ec2b008)
+CI from a clean clone              commit ec2b008: the route stage and then ``make ci-checks``
+                                   one at a time (24 min 26 s) passed, after a first run beside
+                                   S-T6 was stopped by a memory guard; commit 29b385b: below
+=================================  ===========================================================

@@ -257,14 +257,14 @@ top T16; record ``closure.rst``, "Fifth round"). The updated kit left neither le
 The bank again needed nothing. The frozen top read -3.3 ps at SS on the updated kit, with 2 failing
 endpoints and 24 limit violations:
 
-=======  ==========================  ========================  =====================================
-Round    Before                      After (SS setup, FF hold)  Cells
-=======  ==========================  ========================  =====================================
-1        -3.3 ps, 24 limit misses    -40.5 ps, +8.4 ps          200 added, 183 resized, 3 moved,
-                                                                620 nets routed again
-2        -40.5 ps, 6 limit misses    -33.9 ps, +8.4 ps          6 added, 10 resized, 29 nets
-3        -33.9 ps, 1 limit miss      -2.4 ps, +8.4 ps           1 added, 3 resized, 6 nets
-=======  ==========================  ========================  =====================================
+=======  ==========================  ==========================  =====================================
+Round    Before                      After (SS setup, FF hold)    Cells
+=======  ==========================  ==========================  =====================================
+1        -3.3 ps, 24 limit misses    -40.5 ps, +8.4 ps            200 added, 183 resized, 3 moved,
+                                                                  620 nets routed again
+2        -40.5 ps, 6 limit misses    -33.9 ps, +8.4 ps            6 added, 10 resized, 29 nets
+3        -33.9 ps, 1 limit miss      -2.4 ps, +8.4 ps             1 added, 3 resized, 6 nets
+=======  ==========================  ==========================  =====================================
 
 On commit bc85600, with two rounds, CI failed on the ECO top's final gate (-33.9 ps at SS on
 ``u_corridor_stage2.top_node_data[51]`` into ``u_port_stage2``, a slew buffer's net of 25 um routed over
@@ -276,5 +276,41 @@ every bad input of the kit and banned-cell checks failed, and ``make kit-eco-kep
    check_kept: oit_bank: 53323 standard cells without fillers, 0 added, 0 removed, 0 resized, 0 moved
    check_kept: oit_top: 146791 standard cells without fillers, 207 added, 0 removed, 190 resized, 3 moved
    check_kept: oit_top: 4564 rows, 24 macros, 2782 ports compared, 0 changed
+
+The whole sign-off of either ECO level did not run this round.
+
+Run K5 on T17
+-------------
+
+``make kit-eco-ci`` on CI's clean clone of commit ec2b008 (bank B8, top T17; record ``closure.rst``,
+"Sixth round"). The updated kit left neither level with a banned cell. The bank again needed nothing
+(+65.3 ps). The frozen top read -1.9 ps at SS on the updated kit, with 4 failing endpoints and 27 limit
+violations:
+
+=======  ==========================  ==========================  =====================================
+Round    Before                      After (SS setup, FF hold)    Cells
+=======  ==========================  ==========================  =====================================
+1        -1.9 ps, 27 limit misses    -37.7 ps, +8.1 ps            47 added, 155 resized, 491 nets
+                                                                  routed again
+2        -37.7 ps, 5 limit misses    -28.1 ps, +8.1 ps            9 added, 9 resized, 31 nets
+3        -28.1 ps, 1 limit miss      +11.6 ps, +8.1 ps            1 added, 1 moved, 3 nets
+=======  ==========================  ==========================  =====================================
+
+The first round's new miss was ``u_control.u_axi_master.tile_rdata[88]`` into
+``u_port_stage0.bank_tile_rdata[88]`` (-37.7 ps), which the second round mended with a slew buffer; the
+second round's was ``u_corridor_stage2.top_node_data[51]`` into ``u_port_stage2`` (-28.1 ps), the path
+that K4's second round had broken too, which the third mended with a BUFx16f. The final timing of the
+ECO top on the updated kit: func SS setup +11.6 ps, FF hold +8.1 ps; shift SS setup +138.1 ps, FF hold
++8.1 ps; the ECO bank +65.3 ps and +13.5 ps. The final gate passes at both levels with no pending row,
+so ``final/oit_top_eco/setup/func/SS`` is taken out of ``signoff/pending``. Both ECO netlists are
+equivalent to the RTL (bank 8.3 s, top 23.2 s), every bad input of the kit and banned-cell checks
+failed, and ``make kit-eco-kept`` on the same clone::
+
+   check_kept: oit_bank: 53323 standard cells without fillers, 0 added, 0 removed, 0 resized, 0 moved
+   check_kept: oit_top: 145404 standard cells without fillers, 57 added, 0 removed, 161 resized, 0 moved
+   check_kept: oit_top: 4564 rows, 24 macros, 2782 ports compared, 0 changed
+
+The rounds' own counts add up to 57 added, 164 resized and 1 moved; the figures above compare the final
+layout with the frozen one, and the difference between the two counts was not traced.
 
 The whole sign-off of either ECO level did not run this round.

@@ -354,3 +354,52 @@ clock trunk nets (record ``closure.rst``, "Fifth round").
 After S-T5, ``make kit-margin`` read T16 on the run's own extraction: crossbar to bank 75.5 ps, corridor
 59.3 ps, write-out 58.8 ps, every group over the 43 ps kept for the kit update (pass). The bank's whole
 run S-B8 stands for this build, since the bank's GDS is byte for byte the one it judged.
+
+Sixth round: whole run S-T6
+---------------------------
+
+Top, whole run S-T6
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/oit_top.toml -j 8 --record`` on a checkout of commit ec2b008 and route run T17
+(bank B8, whose GDS equals S-B8's), started at 23:09 on a new machine. For its first half hour CI's
+clean clone ran beside it, until a memory guard stopped the clone; the clone's checks then ran one at a
+time beside it. It took 258 minutes (the routing check last). Verdict: ``SIGNOFF FAIL oit_top (not signed off): 24 passed;
+failed: sdc, constrained, exceptions, levels; open: clocks``.
+
+The audit of the constraints at func SS had not finished after 60 minutes (the sign-off's default
+patience of three for this design; the shift SS audit had taken 57 minutes), so the checks that read it,
+sdc, exceptions, constrained and clocks, ended in errors and were not judged: the port register skew of
+T17 has no sign-off figure yet. The flow's own report on T17 reads the port registers within 23.8 ps of
+the mean at SS and 13.4 ps at FF (limit 43.45 ps), against 64.3 ps on T16, where S-T5 measured 61.3 ps.
+Both top configurations now set ``patience = 5``.
+
+=======================================  ===========================================================
+Figure (run S-T6)                        Value
+=======================================  ===========================================================
+Setup slack, func SS / TT / FF           +14.6 / +108.2 / +155.8 ps; shift SS +161.2 ps
+Hold slack, worst mode and corner        +7.7 ps (FF); SS +22.9 ps, TT +12.7 ps
+Power, TT, testbench workload            239.3 mW, the banks at their Liberty views' power only
+Static IR drop                           0.60% (4.2 mV), with the banks' power of their Liberty
+                                         views only, so not a figure of the top's drop
+Mutants                                  27 of 30 and 19 of 20 caught
+Placed cells (fill, tap aside)           127,494; cell area 20,398 um2; wire 2,522,461 um
+DRC, router markers                      0 and 0
+=======================================  ===========================================================
+
+The levels check failed, and with it the power and drop figures lost their meaning: no whole run of the
+bank had judged this GDS on this machine (S-B8 ran on the machine before, on the same GDS), so the top
+counted each bank copy at what its Liberty view states rather than at its own run's 180.6 mW, as S-T1
+had. A whole run of the bank must come first on the same build; ``make signoff`` runs them in that
+order.
+
+Passed: lock, size, structure, bench, design, coverage, equiv, rtl, gatesim, placement, mutants,
+crossings, grid, drc, lvs, power, electrical, parasitics, slack, corners, ir, macros, routing and
+goals. Failed: sdc, exceptions and constrained (the audit's time-out), levels (no run of the bank on
+this build); open: clocks (not judged, the same time-out).
+
+After S-T6, ``make kit-margin`` read T17 on the run's own extraction: crossbar to bank 95.0 ps, corridor
+59.2 ps, write-out 57.0 ps, every group over the 43 ps kept for the kit update (pass). On the flow's
+extraction the write-out group read 40.7 ps on two endpoints (``u_port_stage0.top_tile_wdata[126]`` into
+``u_control.u_axi_master.g_bank[0].u_beat_buffer``), and the script failed there; the record of S-T5
+had read 52.5 ps on the flow's extraction of T16.
