@@ -508,5 +508,6 @@ Kit-update ECO K5                  three rounds, +11.6 ps setup at SS, +8.1 ps h
 SLVT share                         bank 3.2%, top 15.0%, all levels 7.8% (CI's clone of ec2b008)
 CI from a clean clone              commit ec2b008: the route stage and then ``make ci-checks``
                                    one at a time (24 min 26 s) passed, after a first run beside
-                                   S-T6 was stopped by a memory guard; commit 29b385b: below
+                                   S-T6 was stopped by a memory guard; commit 29b385b:
+                                   ``.ci/run`` passed in 32 min 18 s, alone
 =================================  ===========================================================
