@@ -591,6 +591,9 @@ module oit_tb;
     tiles = '{tile_id(0, 0), tile_id(4, 0)};
     stimulus::push_random(100, tiles, 100);
     flush_and_check("workload after restart");
+
+    // An eviction whose partial arrays wait behind a held write port
+    evict_behind_held_port(0, "workload held port");
   endtask
 
   task automatic test_lockstep();
@@ -800,6 +803,7 @@ module oit_tb;
     stimulus::push_random(300, tiles, 80);
     flush_and_check("evict thrash");
     evict_refill_race();
+    evict_behind_held_port(3, "evict held port");
   endtask
 
   function automatic void drop_tile(ref int unsigned tiles [$], input int unsigned tile);
@@ -881,6 +885,97 @@ module oit_tb;
     write_latency_min = 2;
     write_latency_max = 10;
     flush_and_check("evict refill race");
+  endtask
+
+  // Wait until every tile of a list reaches a state at the AXI port
+  task automatic wait_all_tiles_state(int unsigned tiles [$], int state, input string what);
+    int unsigned left [$];
+    int unsigned tile;
+    left = tiles;
+    while (left.size() > 0) begin
+      wait_tile_state(left, state, tile, what);
+      drop_tile(left, tile);
+    end
+  endtask
+
+  // A bank's four slots hold tiles whose only stored fragments are in row 6, and each slot still has the write of
+  // its previous tile unacknowledged. With the bank's write port held, row 6 spills until the node path is full,
+  // and a fifth tile misses in lane 2. The first B response then makes a victim of one slot, whose row 6 arrays
+  // cannot leave as nodes while the port is held, so its head-tile write cannot be complete and the fifth tile
+  // must not be read before the port is released.
+  task automatic evict_behind_held_port(int bank, string label);
+    int unsigned old_tiles [$];
+    int unsigned held_tiles [$];
+    int unsigned fresh;
+    int unsigned freed;
+    logic [BEAT_W-1:0] beat;
+    longint unsigned start;
+    int port;
+    int saved_latency [4];
+    port = bank / 2;
+    for (int k = 0; k < 4; k++) begin
+      old_tiles.push_back(tile_id(4 * k + ((bank ^ 5) & 3), 5));
+      held_tiles.push_back(tile_id(4 * k + ((bank ^ 6) & 3), 6));
+    end
+    fresh = tile_id((bank ^ 7) & 3, 7);
+    saved_latency = '{read_latency_min, read_latency_max, write_latency_min, write_latency_max};
+    read_latency_min = 4;
+    read_latency_max = 8;
+    write_latency_min = 2000;
+    write_latency_max = 2000;
+
+    // Fill the four slots, then miss four more tiles so that each slot's old tile waits for its response
+    note($sformatf("%s: bank %0d slots refilled with their old tiles' writes unacknowledged", label, bank));
+    foreach (old_tiles[t])
+      stimulus::push_single(8 * (old_tiles[t] & 32'h7FF), 8 * (old_tiles[t] >> 11) + 6, 0);
+    wait_all_tiles_state(old_tiles, 2, "the old tiles to be resident");
+    foreach (held_tiles[t])
+      stimulus::push_single(8 * (held_tiles[t] & 32'h7FF), 8 * (held_tiles[t] >> 11) + 6, 0);
+    wait_all_tiles_state(held_tiles, 2, "the new tiles to be resident");
+    wait_all_tiles_state(old_tiles, 3, "the old tiles' writes");
+
+    // Hold the port, miss a fifth tile in lane 2, then spill row 6 until the stream stops
+    note($sformatf("%s: wr%0d held, tile %h missed, row 6 of four tiles spilled until the stream stops", label,
+                   port, fresh));
+    wr_hold[port] = 1;
+    stimulus::push_single(8 * (fresh & 32'h7FF), 8 * (fresh >> 11) + 1, 0);
+    for (int layer = 0; layer < 24; layer++) begin
+      foreach (held_tiles[t]) begin
+        for (int qx = 0; qx < 4; qx += 2) begin
+          stimulus::put_quad(beat, 0, held_tiles[t] & 32'h7FF, held_tiles[t] >> 11, qx, 3, 4'b0011);
+          stimulus::put_quad(beat, 1, held_tiles[t] & 32'h7FF, held_tiles[t] >> 11, qx + 1, 3, 4'b0011);
+          beats.push_back(beat);
+        end
+      end
+    end
+    start = cycle;
+    while (cycle - last_accept_cycle < 200 || last_accept_cycle < start) begin
+      @(posedge clk);
+      if (cycle - start > 3000)
+        break;
+    end
+    if (beats.size() == 0)
+      fail($sformatf("%s: the stream never stalled behind the held write port", label));
+    foreach (old_tiles[t]) begin
+      if (tile_state[old_tiles[t]] != 3)
+        fail($sformatf("%s: a B response came before the stream stalled, so nothing was held", label));
+    end
+
+    // Wait for the first response, which frees a victim whose row 6 arrays wait behind the held port
+    wait_tile_state(old_tiles, 0, freed, "the first B response");
+    note($sformatf("%s: slot of tile %h is a victim, %0d beats wait", label, freed, beats.size()));
+    wait_cycles(300);
+    if (tile_state.exists(fresh) && tile_state[fresh] != 0)
+      fail($sformatf("%s: tile %h read while the victim's row 6 arrays could not leave behind wr%0d", label, fresh,
+                     port));
+    wr_hold[port] = 0;
+    write_latency_min = 2;
+    write_latency_max = 10;
+    flush_and_check(label);
+    read_latency_min = saved_latency[0];
+    read_latency_max = saved_latency[1];
+    write_latency_min = saved_latency[2];
+    write_latency_max = saved_latency[3];
   endtask
 
   task automatic test_flush();
