@@ -140,3 +140,114 @@ The mutant check now passes at the top. Its row in the list of open items no lon
 sign-off fails on that row until it is removed. The bank's survivors are unchanged (``oit_bank_input.sv:141``,
 ``oit_bank_fill_engine.sv:169`` and ``oit_bank_evict_engine.sv:175``). The testbench's twelve runs take
 about 3.5 s in Verilator and 8 s in the four-state simulator.
+
+Bank survivors
+--------------
+
+After the storage rewrite the bank's check still left three survivors, all drawn in ``u_bank0``::
+
+    survivor 23 (all): rtl/oit_bank_input.sv:141: g_input[0].u_input.busy stuck at 0
+    survivor 27 (all): rtl/oit_bank_fill_engine.sv:169: 'lane_step[lane] == 3'(LANE_PIXELS - 1) && op_accept[lane]' stuck at 0, in the logic of u_fill_engine.lane_finished
+    survivor 102 (control): rtl/oit_bank_evict_engine.sv:175: bit 1 of a constant inverted in 'beats_sent <= '0;', in the logic of u_evict_engine.beats_sent (Yosys's $mux, pin A, bit 1 of 3)
+
+Each one was put into a copy of the RTL outside the repository, in ``u_bank0`` alone, and the twelve runs
+were made on that copy with seeds 1, 2 and 3 in Verilator (``make bench``) and in the four-state simulator
+(``make bench-sim``). One of the three breaks a rule of the specification, and the testbench now catches it.
+
+``oit_bank_evict_engine.sv:175`` resets the count of head-tile rows sent to 2 instead of 0. The eviction
+still writes eight rows, but the count keeps its offset, so every eviction reports its end with its sixth
+row. The slot is then free, and a waiting miss claims it, while rows 6 and 7 may still have partial arrays
+to send. Those EVICT ops normally issue within a few cycles, long before the new tile's FILL ops arrive, so
+nothing showed. They wait only when they spill and the node path is full. The new tile's FILL ops then
+take their entries first, the victim's partial arrays are lost and its head tile is written with the new
+tile's heads. The Tondern-OIT specification ("Tile residency") claims the slot only when the write request
+is sent, so that every FILL op of the new tile follows the EVICT op of its entry.
+
+The workload run now ends with such an eviction in bank 0, and the evict run makes the same one in bank 3.
+Every slot of the bank holds a tile whose stored fragments are all in row 6, and still has the write of its
+previous tile unacknowledged, because B responses are held for 2,000 cycles. The bank's write port is held,
+a fifth tile misses in lane 2 and finds no victim, and row 6 spills until the stream stops. The first B
+response makes a victim whose row 6 arrays cannot leave, so the fifth tile must not be read while the port
+is held. The port is released after 300 cycles and the lists are checked after a flush. The copy with the
+mutant fails the workload run on every seed in both simulators, and the list check behind it finds the
+victim's row 6 nodes wrong::
+
+    ERROR cycle 16826: workload held port: tile 00003803 read while the victim's row 6 arrays could not leave behind wr0
+    ERROR cycle 19300: workload held port: pixel (16,54) node 0 word 0 is 000073bc0c7bb94d, expected 0000719c505c589f
+
+With the mutant in ``u_bank3`` instead, the evict run fails in the same way on every seed::
+
+    ERROR cycle 27692: evict held port: tile 00003800 read while the victim's row 6 arrays could not leave behind wr1
+
+The other two survivors change nothing that the specification rules on at the top's ports. The copies
+with them pass all twelve runs on the three seeds in both simulators, with the new check too.
+
+- ``oit_bank_input.sv:141`` drops lane 0's input buffer from ``stat_busy``. At the bank's own ports
+  ``stat_busy`` then stays low for one cycle after a fragment reaches an idle bank, against its description
+  in the Tondern-OIT interface specification, but the testbench cannot see bank ports from outside ``dut``.
+  In the top, ``stat_busy`` reaches only the flush sequencer, which also needs every lane credit home. A
+  fragment in an input buffer holds its credit until the edge at which it leaves, and from that edge the
+  lane pipeline or the fill queue reports busy. The credit and the status come back through the same
+  registers and reach the flush sequencer in the same cycle, so the input buffer's own term never decides
+  the flush. A copy of the testbench that prints, every 256 cycles, a hash of the top's outputs (every
+  valid, ready, mask and ID, and part of each data and address bus) gave the same hashes on the mutated
+  copy as on the RTL in all twelve runs on the three seeds.
+- ``oit_bank_fill_engine.sv:169`` ends each fill row one cycle after its last FILL op instead of with it.
+  The check's netlist places it on lane 1, which serves the even rows, so a fill takes four cycles longer.
+  Copies with it on lane 0, on lane 1 and on every lane were run. The tile still lands only after all 64
+  FILL ops, and its queued fragments replay in arrival order, so every node and head tile is unchanged.
+  Only timing moves. ``m_axi_rready`` first differs at cycle 298 of the workload run (seed 1), because
+  fill-beat credits return later, and the replayed nodes follow a few cycles later. The specification bounds neither
+  the time from a fill's R beats to its landing nor the R handshake, and its throughput and latency
+  targets are measured on resident tiles, so no check drawn from it can fail here.
+
+Both are arguments, not proofs. Each mutant changes an output of the bank (``stat_busy`` and
+``tile_rcredit``), so the check's prover cannot replace it, and that no top port shows it rests on the
+reasoning above and on the runs.
+
+The mutant and testbench checks were run on the branch's working tree with
+``signoff run signoff/oit_bank.toml --only lock,bench,mutants`` and
+``signoff run signoff/oit_top.toml --only lock,bench,coverage,mutants``::
+
+    bank  all pass 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+    bank  control pass 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+    top   all pass 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+    top   control pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+    top   coverage lines 99.681 % (1251 of 1255), branches 99.04 % (516 of 521)
+
+The bank's survivors are now ``oit_bank_input.sv:141`` and ``oit_bank_fill_engine.sv:169``. The top drew
+the same four survivors as before (``oit_flush_sequencer.sv:97``, ``oit_axi_queue.sv:39``,
+``oit_registers.sv:113`` and ``oit_bank_arbiter.sv:24``), which are argued above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Category
+     - Storage rewrite, new checks
+     - Held write port eviction
+     - Needed
+   * - bank
+     - all modules
+     - 28 of 30
+     - 28 of 30
+     - 26
+   * - bank
+     - control
+     - 19 of 20
+     - 20 of 20
+     - 14
+   * - top
+     - all modules
+     - 27 of 30
+     - 27 of 30
+     - 26
+   * - top
+     - control
+     - 19 of 20
+     - 19 of 20
+     - 14
+
+The twelve runs now take about 5 s in Verilator and 14 s in the four-state simulator. The design,
+gate-level, coverage (bank) and layout checks of sign-off were not run for this change, nor was a whole
+sign-off run.
