@@ -578,8 +578,11 @@ therefore bounds each of the top's clock nets to 1.5 times its pins' bounding bo
 global routing, which the routers then take first: route run T17 reads the port registers within
 23.8 ps of the mean and closes at +13.1 ps setup at SS and +8.3 ps hold at FF.
 
-The rows stay filled with plain filler cells. Decap cells are left out, because their M1 can break
-spacing to the finished wiring, and a static drop takes no benefit from them.
+The rows are filled with plain filler cells, and a static drop takes no benefit from decap cells. Decap
+cells placed ahead of the fillers after routing pass the router's check at both levels and the sign-off
+DRC of the bank (trial D1), but they raise the flow's extraction of the bank by 0.2%, so the bank's timing
+views change and the top must be placed and routed anew against them. They join the fill with the next
+layout of the top.
 
 Late kit update
 ---------------

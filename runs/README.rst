@@ -501,6 +501,16 @@ the run did not measure the figure.
      - --
      - 0
      - --
+   * - D1
+     - both
+     - closure, seventh round
+     - fill stage with decap cells on B8 and T17 (trial, not adopted yet)
+     - +83.7 (bank, sign-off)
+     - --
+     - +12.9 (bank, sign-off)
+     - --
+     - 0
+     - --
 
 Overflow counts tracks over the global router's adjusted capacity; from R-B4 and R-T4 on, every such edge
 still has free tracks. The records are ``first_synthesis.rst``, ``placement.rst``, ``route.rst``, ``eco.rst``,

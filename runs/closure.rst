@@ -511,3 +511,54 @@ CI from a clean clone              commit ec2b008: the route stage and then ``ma
                                    S-T6 was stopped by a memory guard; commit 29b385b:
                                    ``.ci/run`` passed in 32 min 18 s, alone
 =================================  ===========================================================
+
+Seventh round: the top's port registers judged, and decap cells
+----------------------------------------------------------------
+
+Whole runs on T17
+~~~~~~~~~~~~~~~~~
+
+The bank's whole run S-B9 and then the top's S-T7 ran on the build of B8 and T17, one after the other
+(record ``signoff.rst``, "Seventh round"). S-B9 passed. S-T7 passed every item of every check, and its
+verdict was ``SIGNOFF FAIL`` only because the row ``oit_top:clocks`` no longer covered a failure. With the
+constraints audit given ``patience = 5``, sign-off read the port registers of T17 within 22.4 ps of the
+mean at SS (limit 43.45 ps), so bounding the clock nets' length before global routing mended the skew
+that failed S-T5. The levels check read S-B9, so the top's power (961.5 mW) and drop (1.31% VDD, 1.60%
+VSS) count each bank at its own 180.6 mW again. The row is taken out of ``signoff/pending``. A whole run
+on a commit without it has not run, so the top is still not signed off.
+
+Decap trial D1
+~~~~~~~~~~~~~~
+
+The final stage filled the rows with plain fillers, on the assumption that a decap cell's M1 would break
+spacing to the finished wiring. That was not tried before. Trial D1 placed the kit's decap cells (DECAPx10
+down to DECAPx1, in each threshold voltage) ahead of the fillers on the final databases of B8 and T17:
+
+=====================================  ============================  ============================
+Figure (trial D1)                      Bank B8                       Top T17
+=====================================  ============================  ============================
+Spacer cells placed                    48,442                        431,487
+Decap cells among them                 24,615                        361,599
+Router check after fill                0 violations                  0 violations
+Sign-off on the filled bank            drc, lvs, routing, grid,      not run
+                                       macros, placement pass; the
+                                       same 37,180 unjudged stock
+                                       markers as S-B9
+Setup and hold in sign-off             +83.7 ps, +12.9 ps, as S-B9   not run
+=====================================  ============================  ============================
+
+The sign-off command's own extraction does not change with the decap cells, but the flow's does: the
+bank's extracted capacitance rose by 0.2% in all and by up to 15% on single nets beside the cells' M1.
+The bank's timing views, which the flow writes from that extraction, therefore change, and the top is
+placed, built and routed anew against them. That is a new top layout, which needs its own closure and the
+whole runs of both levels again. The change (final stage, the flat timing script's list of cells without a
+timing view, and the ECO stage and kept-cell comparison, which treat decap cells as fill) is kept out of
+this commit, so that the records of S-B9 and S-T7 hold for the layouts that make builds. The plan's Power
+section says so.
+
+Testbench
+~~~~~~~~~
+
+A new check of an eviction whose partial arrays wait behind a held write port catches one of the bank's
+three mutant survivors; the other two are argued (record ``mutants.rst``, "Bank survivors"). The bank now
+catches 28 of 30 and 20 of 20, the top 27 of 30 and 19 of 20.

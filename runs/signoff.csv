@@ -22,9 +22,13 @@ oit_top,bench_workload_start_ns,653
 oit_top,cell_area_um2,20398
 oit_top,core_area_um2,286584
 oit_top,die_area_um2,289043
+oit_top,excepted_endpoints,1314
+oit_top,exceptions,15
 oit_top,hold_slack_ns,0.007667
+oit_top,max_delays_ns,2.607
 oit_top,period_ns,0.869
-oit_top,power_mw,239.297
+oit_top,power_mw,961.547
 oit_top,setup_slack_ns,0.014554
 oit_top,synth_cells,84887
+oit_top,timed_endpoints,148579
 oit_top,wire_length_um,2.52246e+06

@@ -403,3 +403,60 @@ After S-T6, ``make kit-margin`` read T17 on the run's own extraction: crossbar t
 extraction the write-out group read 40.7 ps on two endpoints (``u_port_stage0.top_tile_wdata[126]`` into
 ``u_control.u_axi_master.g_bank[0].u_beat_buffer``), and the script failed there; the record of S-T5
 had read 52.5 ps on the flow's extraction of T16.
+
+Seventh round: whole runs S-B9 and S-T7
+---------------------------------------
+
+Bank, whole run S-B9
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/oit_bank.toml -j 8 --record`` on a checkout of commit f87ab41, on the build of
+B8 and T17 that S-T6 had judged (the bank's GDS equal to S-B8's). It took 16 minutes. Verdict:
+``SIGNOFF PASS oit_bank``, 28 checks passed, with the figures of S-B8 (setup +83.7 ps, hold +12.9 ps,
+power 180.6 mW, wire 403,890 um). Its 15 figures equal those in ``signoff.csv``.
+
+Top, whole run S-T7
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/oit_top.toml -j 8 --record`` on the same checkout and build, right after S-B9,
+with ``patience = 5``. It took 244 minutes (the routing check last). Verdict: ``SIGNOFF FAIL oit_top
+(not signed off): 28 passed; failed: clocks``. Every item of the clocks check passed, and its one
+failure is the rule on open items::
+
+    FAIL  clocks       16 of 17 items passed, 11095 s
+            fail pending/*: nothing fails under the pending row oit_top:clocks: remove the row
+
+The row ``oit_top:clocks`` is taken out of ``signoff/pending``. The run is not a sign-off, because its
+verdict is FAIL, and the top stays not signed off until a whole run on a commit without the row gives
+``SIGNOFF PASS``. The port registers of route run T17 now pass at every corner::
+
+    port_skew/func/SS/clk  0.022406 ns (at most 0.04345), u_port_stage1.bank_lane_data[378]$_DFF_P_/CLK at 0.6283, mean 0.6059; 0 of 2686 port registers over
+    port_skew/func/FF/clk  0.012955 ns (at most 0.04345), u_port_stage1.bank_lane_data[378]$_DFF_P_/CLK at 0.4161, mean 0.4031; 0 of 2686 port registers over
+
+=======================================  ===========================================================
+Figure (run S-T7)                        Value
+=======================================  ===========================================================
+Setup slack, func SS / TT / FF           +14.6 / +108.2 / +155.8 ps; shift SS +161.2 ps
+Hold slack, worst mode and corner        +7.7 ps (FF); SS +22.9 ps, TT +12.7 ps
+Port register skew (clocks)              22.4 ps at SS, 16.5 ps at TT, 13.0 ps at FF (limit 43.45 ps);
+                                         S-T5 on T16 read 61.3 ps
+Clock slew                               46.6 ps at TT (limit 60 ps)
+Power, TT, testbench workload            961.5 mW, each bank counted at the 180.6 mW of S-B9
+Static IR drop                           1.31% VDD (9.1 mV at ``u_bank1``), 1.60% VSS (11.2 mV at
+                                         ``u_bank0``), limit 2%
+Mutants                                  27 of 30 and 19 of 20 caught
+Placed cells (fill, tap aside)           127,494; cell area 20,398 um2; wire 2,522,461 um
+Cells at all levels                      252,038 (the levels check)
+DRC, router markers                      0 and 0
+=======================================  ===========================================================
+
+Passed: lock, size, structure, bench, design, coverage, equiv, rtl, crossings, gatesim, mutants, lvs,
+drc, electrical, parasitics, slack, corners, exceptions, constrained, sdc, placement, power, grid, ir,
+macros, routing, levels and goals. The levels check read S-B9's PASS, so the power and drop figures
+count each bank at its own run's power, as S-T5 did. The constraints audit ended within the longer
+patience: exceptions, constrained, sdc and clocks reported after 185 minutes.
+
+The testbench gained a check after f87ab41 (record ``mutants.rst``, "Bank survivors"). The runs of the
+sign-off command on that commit (4d04ddc) are partial: bench, coverage and mutants at both levels and
+gate-level simulation at both levels pass (``--only`` runs, separate output folders); the whole runs
+S-B9 and S-T7 used the testbench before it.

@@ -9,7 +9,7 @@ register-file macros.
 
 ![Routed top level with its four banks](runs/oit_top_route.png)
 
-The bank is signed off: its whole sign-off run S-B8 gave `SIGNOFF PASS` (layout B8, commit 0e3eb65; the GDS merge writes no date, so a rebuild gives the same file, and the rebuilds since did, the last on a new machine at commit ec2b008). The top is **not signed off**. Its latest whole run S-T6 on route run T17 (commit ec2b008) gave `SIGNOFF FAIL oit_top (not signed off): 24 passed; failed: sdc, constrained, exceptions, levels; open: clocks` in 258 minutes: timing met in every mode and corner, and equivalence, the RTL comparison, mutants, LVS, DRC, routing and electrical rules passed. The constraints audit at func SS timed out after 60 minutes, so sdc, exceptions, constrained and clocks were not judged (both top configurations now set `patience = 5`), and the levels check failed because the bank's whole run had not judged its GDS on this new machine, so that run's power and drop counted the banks at their Liberty views only. T17 bounds each clock net's length before global routing, so the routers take the clock nets first: the port register skew that failed the earlier whole run S-T5 on T16 (61.3 ps at SS, limit 43.45 ps), after two clock trunk nets above bank 2 took detours, reads 23.8 ps in the flow's report on T17; sign-off has not judged it yet. S-T5 had passed every other check, the static drop among them (1.31% VDD, 1.60% VSS, limit 2%). The results are in [runs/signoff.rst](runs/signoff.rst) and
+The bank is signed off: its whole sign-off run S-B8 gave `SIGNOFF PASS` (layout B8, commit 0e3eb65; the GDS merge writes no date, so a rebuild gives the same file), and S-B9 gave it again on this machine's build (commit f87ab41). The top is **not signed off**. Its latest whole run S-T7 on route run T17 (commit f87ab41, right after S-B9) passed every item of every check in 244 minutes: timing in every mode and corner, the port registers within 22.4 ps of the mean at SS (limit 43.45 ps), static drop 1.31% VDD and 1.60% VSS (limit 2%), equivalence, the RTL comparison, mutants, LVS, DRC, routing and electrical rules. Its verdict was still `SIGNOFF FAIL oit_top (not signed off): 28 passed; failed: clocks`, because the pending row `oit_top:clocks` no longer covered a failure, and the sign-off command fails a row that covers nothing. The row is removed, and no whole run on a commit without it has been made. The results are in [runs/signoff.rst](runs/signoff.rst) and
 [runs/closure.rst](runs/closure.rst), and open items are listed in `signoff/pending`. Both levels are
 synthesized, placed, clock-tree built, routed and mended by an ECO stage at full size to GDS with no router
 violation. The late kit update is applied by a script and an ECO stage at both levels
@@ -27,38 +27,37 @@ Figures after routing are the flow's own, on extracted wires, unless a sign-off 
 that touches a register file rests on its typical-only timing view and is an estimate. The bank's layout
 is B8 and the top's T17 (T13's placement and tree, the bank feed built before global routing, clock nets
 routed first within a length bound, and the ECO stage that gives back hold padding and aims the corridor
-and write-out paths at the kit margin); the whole runs are S-B8 and S-T6 (S-T5 on T16 where S-T6 could
-not judge).
+and write-out paths at the kit margin); the whole runs are S-B9 and S-T7.
 
 | Target | Limit | Measured | Where it comes from |
 |---|---|---|---|
-| Clock at SS, 5% OCV, bank | 869 ps, slack >= 0 | +83.7 ps setup | whole sign-off run S-B8 on B8 |
-| Hold at SS and FF, bank | slack >= 0 | +12.9 ps (FF) | whole sign-off run S-B8 |
-| Clock at SS, 5% OCV, top | 869 ps, slack >= 0 | +14.6 ps setup (func, SS), +108.2 ps (TT), +155.8 ps (FF), shift +161.2 ps (SS); every mode and corner met | whole sign-off run S-T6 on T17 |
-| Hold at SS and FF, top | slack >= 0 | +7.7 ps at FF, both modes | whole sign-off run S-T6 |
+| Clock at SS, 5% OCV, bank | 869 ps, slack >= 0 | +83.7 ps setup | whole sign-off runs S-B8 and S-B9 on B8 |
+| Hold at SS and FF, bank | slack >= 0 | +12.9 ps (FF) | whole sign-off runs S-B8 and S-B9 |
+| Clock at SS, 5% OCV, top | 869 ps, slack >= 0 | +14.6 ps setup (func, SS), +108.2 ps (TT), +155.8 ps (FF), shift +161.2 ps (SS); every mode and corner met | whole sign-off run S-T7 on T17 (S-T6 read the same) |
+| Hold at SS and FF, top | slack >= 0 | +7.7 ps at FF, both modes | whole sign-off run S-T7 |
 | Flat timing, top with four banks | slack >= 0 | setup +13.1 ps (func, SS), hold +8.3 ps (FF), counted from the top's own reference register; bank copies +38.6 ps setup at worst | flat timing run F8 on T17 and B8 |
-| Port registers from the mean clock arrival | 30 ps in the plan; 43.45 ps (5%) in sign-off | bank 7.9 ps (B8); top 23.8 ps at SS and 13.4 ps at FF in the flow's report on T17, **not yet judged by sign-off** (S-T6's audit timed out); T16 read 61.3 ps in S-T5 | route run B8, route run T17, clocks check of S-T5 |
-| Router DRC, overflow | none | 0 markers at both levels; the global route of T17, as of T16, reports 361 congested edges (T13: 275), most at the crossbar's corner below bank 1, which detailed routing clears | B8, T17 (`make final-timing`), routing check of S-T6 |
-| Slew limit | 320 ps | no pin over at any corner | electrical check of S-T6 |
+| Port registers from the mean clock arrival | 30 ps in the plan; 43.45 ps (5%) in sign-off | bank 7.9 ps (B8); top 22.4 ps at SS, 16.5 ps at TT and 13.0 ps at FF, 0 of 2,686 port registers over (the flow reads 23.8 ps); T16 read 61.3 ps in S-T5 | route run B8, clocks check of S-T7 on T17 |
+| Router DRC, overflow | none | 0 markers at both levels; the global route of T17, as of T16, reports 361 congested edges (T13: 275), most at the crossbar's corner below bank 1, which detailed routing clears | B8, T17 (`make final-timing`), routing check of S-T7 |
+| Slew limit | 320 ps | no pin over at any corner | electrical check of S-T7 |
 | SLVT share | at most 25% of cells | bank 3.2%, top 15.0%, all levels 7.8% | `make checks` on B8 and T17 (CI's clone of commit ec2b008) |
-| Static IR drop | 1.0% bank, 2.0% top | bank 0.64% (S-B8); top 1.31% VDD (at `u_bank1`), 1.60% VSS (at `u_bank0`) on T16's grid, which T17 keeps, with each bank's whole current on one node at its middle (S-T4 on T15's grid: 4.83% and 4.71%); S-T6 counted the banks at their Liberty power only and gives no figure | S-B8, S-T5, studies G2 and G3 |
-| Power | | bank 180.6 mW at TT on the workload (113.9 mW in its 18 register files); top 962.1 mW: each bank at 180.6 mW and the hub 239.7 mW | S-B8, S-T5 (S-T6's 239.3 mW leaves the banks' own power out) |
+| Static IR drop | 1.0% bank, 2.0% top | bank 0.64% (S-B8); top 1.31% VDD (at `u_bank1`), 1.60% VSS (at `u_bank0`), with each bank's whole current on one node at its middle (S-T4 on T15's grid: 4.83% and 4.71%) | S-B8, S-T7 (S-T5 read the same on T16's grid), studies G2 and G3 |
+| Power | | bank 180.6 mW at TT on the workload (113.9 mW in its 18 register files); top 961.5 mW: each bank at the 180.6 mW of S-B9 and the hub 239.1 mW | S-B9, S-T7 |
 | Fragment to node latency | at most 14 cycles | 11 cycles (bank 2 and 3; 9 at banks 0 and 1) | testbench run `latency`, sign-off bench check |
 | Sustained throughput | at least 7,600 fragments per kcycle | 8,000 | testbench run `workload` |
 | Lockstep throughput | about 6,000 (node-path bound) | 5,800 | testbench run `lockstep` |
-| Mutants caught | 85% of 30, 70% of 20 | bank 28 of 30 and 19 of 20; top 27 of 30 and 19 of 20 | S-B8, S-T6 |
+| Mutants caught | 85% of 30, 70% of 20 | bank 28 of 30 and 20 of 20 with the held-port eviction check (19 of 20 before, S-B9); top 27 of 30 and 19 of 20 | `--only mutants` runs on commit 4d04ddc, S-B9, S-T7 |
 | Synthesized cells | 110,000 a level at most | bank 41,826, top 84,911 | S-B6, synthesis of commit b990e98 |
 | Placed instances | about 260,000 and 92 macros | 324,198 (four banks of 50,207 and the top's 123,370, fill and taps aside) and 92 register files | B8, T12 |
 | Hold cells at the top | under 10% of its cells | 9,235 cells named hold (7.2% of 127,518 in the final netlist, fill, tap and decap cells aside); 14,815 HB cells (11.6%), 9,061 of them hold cells and most of the rest buffers of timing repair; T16 had 9,620 and 15,393, T9 19,215 and 25,344 | T17 (count in runs/closure.rst), study C1 |
-| Kit-update margin (corridor, write-out) | 43 ps kept | crossbar to bank 95.0 ps, corridor 59.2 ps, write-out 57.0 ps on sign-off's extraction; on the flow's own, write-out reads 40.7 ps on two endpoints (79.7 and 51.0 ps for the others) | `make kit-margin` on T17 with the extraction of S-T6 |
+| Kit-update margin (corridor, write-out) | 43 ps kept | crossbar to bank 95.0 ps, corridor 59.2 ps, write-out 57.0 ps on sign-off's extraction; on the flow's own, write-out reads 40.7 ps on two endpoints (79.7 and 51.0 ps for the others) | `make kit-margin` on T17 with the extraction of S-T6 (S-T7 judged the same layout) |
 | Late kit update by ECO | no banned cell, all targets on the new capacitance | no banned cell at either level; the bank needs no change (+65.3 ps); the top's ECO adds 57 cells and resizes 161 in three rounds (frozen comparison), from -1.9 ps to +11.6 ps setup at SS and +8.1 ps hold at FF, every mode and corner met; both ECO netlists equal to the RTL; the bank ECO's checks pass but for the frozen check (P-BE1 on B8: +76.2 ps, +13.2 ps, 0.64% drop); the top ECO's sign-off has not run | `make kit-eco-ci kit-eco-kept` on B8 and T17 (run K5), partial run P-BE1 |
 | CI time from a clean clone | under 60 minutes | 32 min 18 s, with nothing else running (27 min 21 s on commit d8785e5, beside S-T5) | `.ci/run` on commit 29b385b |
 
-Open, each with its figure in `signoff/pending` or above: the top is not signed off (S-T6 judged neither
-the constraints nor the port register skew, after a time-out of the audit, and ran without the bank's
-whole run on the same build); the ECO's sign-off, whose bank run the frozen check cannot judge (a `tool:`
-row) and whose top run was not made; one `make signoff` from a clean checkout, and release 1.0, have not
-been made.
+Open, each with its figure in `signoff/pending` or above: the top is not signed off (S-T7 passed every item, but its verdict
+is FAIL on the stale row, and a whole run without the row has not been made); the ECO's sign-off, whose bank run the
+frozen check cannot judge (a `tool:` row) and whose top run was not made; decap cells in the fill (trial D1 passed,
+not adopted, because it changes the bank's timing views and so the top's layout); one `make signoff` from a clean
+checkout, and release 1.0, have not been made.
 
 `LANES_PER_BANK` stays at 4: no level comes near 110,000 synthesized cells, and at 4 the design holds its 92
 register-file macros.
