@@ -562,3 +562,7 @@ Testbench
 A new check of an eviction whose partial arrays wait behind a held write port catches one of the bank's
 three mutant survivors; the other two are argued (record ``mutants.rst``, "Bank survivors"). The bank now
 catches 28 of 30 and 20 of 20, the top 27 of 30 and 19 of 20.
+
+CI's clean clone of commit 4809158 ran ``.ci/run`` in 33 min 46 s and passed, beside a partial sign-off
+run of the top's clocks check. It rebuilt the same layouts (top final DEF sha256 ``846a0af1d487f740...``,
+bank GDS ``e79efe4c7398ae2f...``).

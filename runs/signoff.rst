@@ -460,3 +460,6 @@ The testbench gained a check after f87ab41 (record ``mutants.rst``, "Bank surviv
 sign-off command on that commit (4d04ddc) are partial: bench, coverage and mutants at both levels and
 gate-level simulation at both levels pass (``--only`` runs, separate output folders); the whole runs
 S-B9 and S-T7 used the testbench before it.
+
+After S-T7, ``make kit-margin`` read T17 on the run's own extraction: crossbar to bank 95.0 ps, corridor
+59.2 ps, write-out 57.0 ps, every group over the 43 ps kept for the kit update (pass), the figures of S-T6.
