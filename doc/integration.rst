@@ -106,7 +106,8 @@ Signal          Period      Notes
 ==============  ==========  ==================================================================
 ``clk``         869 ps      core clock. Uncertainty 25 ps for setup and 10 ps for hold.
 ``hclk``        2.0 ns      AHB-Lite fabric clock, asynchronous to ``clk``. Uncertainty
-                            60 ps for setup and 10 ps for hold.
+                            60 ps for setup and 10 ps for hold. It may be stopped between
+                            AHB transfers, and the core runs on.
 ``rst_n``       --          core reset, active low. It may be asserted asynchronously and is
                             released inside the block through its own synchronizer.
 ``hresetn``     --          fabric reset, active low, released synchronously to ``hclk`` as

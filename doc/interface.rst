@@ -31,9 +31,10 @@ Beat and arrival order
 
 Fragment *i* (0 to 7) of a beat is ``frag_data[96*i +: 96]``. Quad 0 is fragments 0 to 3 and quad 1 is
 fragments 4 to 7. Arrival order is beat order, and within a beat ascending *i*. Every pixel's fragments
-are appended in arrival order. Each quad must be an aligned 2x2 quad, so its covered fragments fall in
-four different lanes. The crossbar takes at most one fragment of each quad into a lane FIFO, and a quad
-that breaks this rule is lost (the RTL asserts it in simulation).
+are appended in arrival order. The covered fragments of each quad must lie in one aligned 2x2 quad, so
+they fall in four different lanes. The fields of an uncovered fragment are ignored. The crossbar takes at
+most one fragment of each quad into a lane FIFO, and a quad that breaks this rule is lost (the RTL asserts
+it in simulation).
 
 Mapping
 ~~~~~~~
@@ -150,7 +151,7 @@ oit_top ports
      - out
      - 1
      - the beat is accepted at an edge where both are high. Low while ``CTRL.ENABLE`` is 0, during a
-       flush and during core reset.
+       flush, during a restart and during core reset.
    * - ``frag_data``
      - in
      - 768
@@ -282,17 +283,19 @@ between the two write ports is free.
 AXI4 master
 ~~~~~~~~~~~
 
-At most one read and one write are outstanding per ID. R beats may interleave across IDs. The W beats of
-one burst are contiguous, and AW is issued only when all eight beats are buffered. No AR for a tile is
-issued while a write of that tile, under any ID, has not had its B response. Any response other than OKAY
-(0) or EXOKAY (1) on R or B increments ``AXI_ERRORS``. A fill beat with an error response makes that row's
-heads 0, so the lists behind them are cut. A write with an error response still counts as acknowledged.
+At most one read and one write are outstanding per ID. R beats may interleave across IDs. The eight W
+beats of a burst are offered in consecutive cycles, and AW is issued only when all eight beats are
+buffered. No AR for a tile is issued while a write of that tile, under any ID, has not had its B response.
+Any response other than OKAY (0) or EXOKAY (1) on R or B increments ``AXI_ERRORS``. A fill beat with an
+error response makes that row's heads 0, so the lists behind them are cut. A write with an error response
+still counts as acknowledged.
 
 AHB-Lite slave
 ~~~~~~~~~~~~~~
 
 Only 32-bit word accesses are legal (``hsize`` 2, ``haddr[1:0]`` 0). Any other access gets the two-cycle
-ERROR response and has no effect.
+ERROR response and has no effect. A register access is held with wait states until the core has carried
+it out, so a write has taken effect when it completes.
 
 Registers
 ---------
@@ -310,10 +313,12 @@ Registers are 32-bit words in the core domain.
    * - 0x00
      - CTRL
      - RW
-     - [0] ENABLE, reset 0. The stream and the ports are idle while it is 0.
+     - [0] ENABLE, reset 0. ``frag_ready`` is low while it is 0. Work already accepted still drains to
+       the write ports and AXI.
        [1] FLUSH. Writing 1 starts a flush. It reads 1 until the flush is done.
        [2] RESTART. Writing 1 starts a frame restart if ``STATUS.IDLE`` is 1, and is ignored otherwise.
-       It reads 1 until the restart is done.
+       It reads 1 until the restart is done. A write of FLUSH and RESTART together while IDLE does both.
+       RESTART written while a restart runs is ignored.
    * - 0x04
      - STATUS
      - RO
@@ -330,7 +335,7 @@ Registers are 32-bit words in the core domain.
    * - 0x10
      - HEAD_BASE_LO
      - RW
-     - head_base[31:0], reset 0
+     - head_base[31:0], reset 0. Bits [7:0] must be 0.
    * - 0x14
      - HEAD_BASE_HI
      - RW
@@ -338,7 +343,8 @@ Registers are 32-bit words in the core domain.
    * - 0x18
      - POOL_LIMIT
      - RW
-     - last index that may be granted, reset 0 (nothing is granted)
+     - last index that may be granted, reset 0 (nothing is granted). Set it at least 48 above the
+       number of nodes a frame writes, because the banks hold up to 48 indices ahead.
    * - 0x1C
      - TILE_PITCH
      - RW
@@ -566,7 +572,8 @@ Collisions and their outcomes
 Resets and the first cycle after them
 -------------------------------------
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. Any low pulse on ``rst_n``, even one
+shorter than a ``clk`` cycle, resets the whole core. Both resets may be asserted together.
 
 .. list-table::
    :header-rows: 1
@@ -582,7 +589,7 @@ No port accepts a transfer while the logic behind it is in reset.
      - ``frag_ready`` stays low until ENABLE is written 1, and no write-port or AXI valid is high.
        Registers hold their reset values and ``STATUS`` reads 0x5 (IDLE, and EXHAUSTED because
        ``POOL_LIMIT`` resets to 0).
-   * - AHB access while the core is in reset
+   * - AHB access to a register while the core is in reset
      - Completes with ERROR and has no effect.
    * - AHB access within 12 ``hclk`` cycles after ``rst_n`` rises
      - Completes with ERROR and no effect, or normally. Either is correct, because the release crosses a

@@ -43,10 +43,9 @@ As placed, without fill and taps, a bank has 50,207 instances and 18 register fi
 and 20 register files (runs B8 and T12), so the block has 324,198 instances and 92 macros against the
 260,000 instances planned. Clock tree, repair and hold cells make up most of the difference.
 
-The sizing parameter is ``LANES_PER_BANK`` in ``oit_pkg``. It is 4. Only 4 and 2 are legal, because the
-lane is chosen by pixel bits (x and y at 4, x alone at 2). It drops to 2 only if the first synthesis puts a
-level above 110,000 synthesized cells. At 2 each lane holds 32 pixels of each of two resident tiles. Every
-bank is instantiated without a parameter override.
+The sizing parameter is ``LANES_PER_BANK`` in ``oit_pkg``. It is 4, and the RTL is written for 4 only,
+because its lane and entry mapping, slot count and widths assume four lanes. A value of 3 could never be
+used, because the lane is chosen by pixel bits. Every bank is instantiated without a parameter override.
 
 Data flow
 ---------
@@ -202,9 +201,10 @@ Normal operation follows these rules.
 - Once a tile is resident, its new fragments wait at the bank input, with their credits withheld, until
   its queued fragments have replayed. Replay has priority over the lane inputs. Each pixel therefore
   sees its fragments in arrival order, and a busy tile leaves the queue after one drain.
-- A miss takes a free slot if there is one. Otherwise it evicts a victim, which must be resident, have no
-  fragment queued or in a lane pipeline, and have no eviction write outstanding on its slot. While no
-  slot qualifies, the fragment waits at its lane input. One miss is handled at a time.
+- A miss takes a free slot if there is one. Otherwise it evicts a victim, which must be resident, have
+  nothing in the fill queue and no eviction write outstanding on its slot. Appends already issued finish
+  ahead of its EVICT ops in each lane. While no slot qualifies, the fragment waits at its lane input. One
+  miss is handled at a time.
 - An eviction issues one EVICT op per entry. The partial arrays leave as nodes and the 64 heads are
   written back as a 256-byte head tile in eight AXI beats. The slot is claimed for the new tile when
   that write request is sent, so every FILL op of the new tile follows the EVICT op of its entry in the
@@ -231,7 +231,8 @@ carried with the op, and the sort stage writes it into the result as the new hea
 already carries it. Otherwise the lane input stalls, outside the loop.
 
 Once ``NEXT_INDEX`` passes ``POOL_LIMIT`` the counter grants nothing, spilling lanes stall, the stream
-stops and ``STATUS.EXHAUSTED`` is set. The frame is then lost. You recover it by a core reset.
+stops and ``STATUS.EXHAUSTED`` is set. Raising ``POOL_LIMIT`` to ``NEXT_INDEX`` or above lets the counter
+grant again and the frame go on. Otherwise the frame is lost, and you recover it by a core reset.
 
 Indices left in the FIFOs and next-index registers at the end of a frame are holes in the node buffer.
 No list points to them.
@@ -302,7 +303,7 @@ synchronously from a registered copy of that output. Banks receive it on their `
 corridor stage for banks 2 and 3.
 
 A core reset alone in mid-traffic drops all work in flight. The frame in L2 is lost. After the release,
-``CTRL.ENABLE`` is 0 and keeps the stream and the ports idle until you have written the base addresses and
+``CTRL.ENABLE`` is 0 and keeps the stream closed until you have written the base addresses and
 set it. AHB accesses to core registers complete with an ERROR response while the core is in reset.
 
 A fabric reset alone leaves the core running on its configuration. The AHB front end resets directly from
