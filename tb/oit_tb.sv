@@ -1389,7 +1389,12 @@ module oit_tb;
     logic [31:0] index_start;
     logic [31:0] index_end;
     logic [31:0] ctrl;
+    logic [31:0] status;
     int nodes_first;
+    int waited;
+    longint unsigned accepted_start;
+    longint unsigned accepted_in_restart;
+    int busy_reads;
     configure(40'h0F_0000_0000, 40'h10_0000_0000, 32'h00FF_FFFF, 4'd3);
     enable();
     tiles = '{tile_id(0, 0), tile_id(1, 0), tile_id(2, 0), tile_id(3, 0), tile_id(0, 1), tile_id(1, 1),
@@ -1432,6 +1437,53 @@ module oit_tb;
       fail($sformatf("second frame wrote %0d nodes, not more than the first's %0d", node_cycle.num(), nodes_first));
     if (!node_cycle.exists(1))
       fail("second frame did not reuse index 1");
+
+    // Stop the stream, then offer the third frame
+    note("restart: restart from ENABLE 0 with a beat waiting");
+    enabled = 0;
+    reg_write(REG_CTRL, 32'h0);
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_IDLE])
+      fail($sformatf("STATUS %h before the third frame, not IDLE", status));
+    stimulus::push_random(800, tiles, 90);
+    waited = 0;
+    while (!frag_valid && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!frag_valid)
+      fail("third frame's first beat not offered");
+    if (frag_ready)
+      fail("frag_ready high with ENABLE 0");
+
+    // Start the frame bookkeeping now. The stream opens for one cycle as the restart starts, and a
+    // beat taken then lands before the CTRL write completes.
+    new_frame();
+    accepted_start = beats_accepted;
+    enabled = 1;
+    reg_write(REG_CTRL, CTRL_ENABLE | CTRL_RESTART);
+    accepted_in_restart = beats_accepted - accepted_start;
+    busy_reads = 0;
+    for (int polls = 0; polls < 200; polls++) begin
+      reg_read(REG_CTRL, ctrl);
+      if (!ctrl[2])
+        break;
+      busy_reads++;
+    end
+    if (ctrl[2])
+      fail("RESTART still reads 1 in the third frame");
+    note($sformatf("restart: beats accepted, %0d by the end of the CTRL write and %0d by the time RESTART read 0",
+                   accepted_in_restart, beats_accepted - accepted_start));
+
+    // Take the restart's beats from the count at the end of the CTRL write, because the stream reopens a few
+    // cycles before RESTART reads 0. A later read that still saw RESTART 1 shows the write ended inside it.
+    if (busy_reads == 0)
+      fail("RESTART read 0 straight after the CTRL write, so the restart's beats cannot be told apart");
+    else if (accepted_in_restart == 0)
+      fail("no beat accepted while the restart ran");
+
+    // FRAGMENTS counts from the RESTART write on
+    flush_and_check("restart frame 3");
   endtask
 
   task automatic test_random();
