@@ -299,9 +299,8 @@ for {set attempt 1} {1} {incr attempt} {
   global_route -end_incremental -guide_file $build/$out.guide -congestion_report_file $build/${out}_congestion.rpt
 }
 set report [open $build/${out}_drc.rpt]
-set violations [regexp -all {violation type} [read $report]]
+puts "Router violations left: [regexp -all {violation type} [read $report]]"
 close $report
-puts "Router violations left: $violations"
 
 # Check that the floorplan, the macros and the ports stand as they were
 set floorplan_after [floorplan_shapes $block]
@@ -321,14 +320,8 @@ puts "eco: die, rows, $macros macros and $ports ports are unchanged"
 write_db $build/$out.odb
 write_def $build/$out.def
 
-# Time the mended level on extracted wires. A level left with router violations is extracted all the
-# same, so that the next round can work on it and the final gate reports them.
-set extract_options {}
-if {$violations > 0} {
-  source $::env(EXTRACT_HOOK)
-  set extract_options $extract_fault_options
-}
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_options
+# Time the mended level on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/$out.spef
 read_spef $build/$out.spef
 puts "eco: timing on the updated kit after the ECO"

@@ -17,9 +17,8 @@ check_placement
 # Check the finished wiring against the rules
 drt::check_drc -output_file $build/6_final_drc.rpt
 set report [open $build/6_final_drc.rpt]
-set violations [regexp -all {violation type} [read $report]]
+puts "Router violations after fill: [regexp -all {violation type} [read $report]]"
 close $report
-puts "Router violations after fill: $violations"
 
 # Write the layout and netlist. The DEF goes out before extraction, which drops the router's
 # patches.
@@ -27,14 +26,8 @@ write_db $build/6_final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 
-# Extract the wires for the views and the hand-off. A level left with router violations is extracted
-# all the same, so that the final gate reports them.
-set extract_options {}
-if {$violations > 0} {
-  source $::env(EXTRACT_HOOK)
-  set extract_options $extract_fault_options
-}
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_options
+# Extract the wires for the views and the hand-off
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 
 # Merge the cells' layouts into the GDS, the routed banks' too
