@@ -26,9 +26,6 @@ export ECO_HOOK = tools/hooks/eco.tcl
 # Repair settings of the frozen levels' ECO stage only
 export ECO_FROZEN_HOOK = tools/hooks/eco_frozen.tcl
 
-# Extraction options for a level left with router violations
-export EXTRACT_HOOK = tools/hooks/extract.tcl
-
 # Simulation
 # Call as $(call SIM_RUN,sources,top,seed).
 SIMULATE = poppy sim
