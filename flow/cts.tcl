@@ -409,26 +409,20 @@ foreach {bank_name prefix} $bank_port_registers {
   }
 
   # Try the pin on each buffer over most of them, and keep the one that brings the pin nearest to its
-  # old arrival. The wire to the pin counts, so the nearest buffer in time is not always the best. When
-  # the facing registers split between two branches, only buffers near the root hold most of them, and
-  # the nearest of those missed by 41 ps and left the bank 180 ps ahead of its registers at FF. Try the
-  # buffers over half of them as well then, so that the pin shares the larger branch.
+  # old arrival. The wire to the pin counts, so the nearest buffer in time is not always the best.
   set old_net [$clock_pin getNet]
   set best ""
   set best_gap Inf
-  foreach share {0.7 0.5} {
-    dict for {name count} $reach {
-      if {$count < $share * $total} continue
-      $clock_pin disconnect
-      $clock_pin connect [[[$block findInst $name] findITerm Y] getNet]
-      set arrival [slow_arrival [get_pins $bank_name/clk]]
-      if {abs($arrival - $target) < $best_gap} {
-        set best $name
-        set best_arrival $arrival
-        set best_gap [expr {abs($arrival - $target)}]
-      }
+  dict for {name count} $reach {
+    if {$count < 0.7 * $total} continue
+    $clock_pin disconnect
+    $clock_pin connect [[[$block findInst $name] findITerm Y] getNet]
+    set arrival [slow_arrival [get_pins $bank_name/clk]]
+    if {abs($arrival - $target) < $best_gap} {
+      set best $name
+      set best_arrival $arrival
+      set best_gap [expr {abs($arrival - $target)}]
     }
-    if {$best_gap <= 10} break
   }
   $clock_pin disconnect
   $clock_pin connect [[[$block findInst $best] findITerm Y] getNet]
