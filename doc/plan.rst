@@ -268,9 +268,6 @@ sequence is:
    and clears the per-bank request counts.
 5. Release ``alloc_hold`` after the pulse.
 
-``FRAGMENTS`` is cleared in the cycle the restart starts. The stream gate closes one cycle later, so a beat
-accepted before it closes is counted in the new frame.
-
 The window in step 4 comes from bank 3, the farthest. It sees the clear 3 cycles after the control drives
 it. A request it sent just before then reaches the counter by cycle 6, and it must be counted before the
 clear, or the bank would later receive one index more than it can hold. Its first new request leaves at
@@ -665,9 +662,6 @@ Changes after the freeze:
   top's sign-off compared nothing, with ``read_slang: these cells are in no Liberty file and no
   [[macro]]: $mem_v2``, because memory inference cannot map an array whose entries take different
   clocks. The hardware is the same, which the equivalence check of the synthesized netlist shows.
-- ``oit_restart_sequencer`` clears ``FRAGMENTS`` as a restart starts, in place of 18 cycles later. Reason:
-  the restart run of the testbench failed on a frame started by writing ENABLE and RESTART together while
-  a beat was offered, because that beat was counted before the clear.
 
 Targets
 -------
