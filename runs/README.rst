@@ -511,6 +511,36 @@ the run did not measure the figure.
      - --
      - 0
      - --
+   * - T18
+     - top
+     - closure, eighth round
+     - route stage and a first ECO round on the restart fix's netlist (stopped: 11 router violations)
+     - -69.6
+     - --
+     - -35.1
+     - --
+     - 11
+     - --
+   * - T19
+     - top
+     - closure, eighth round
+     - route and ECO stages (bank clock pin on the larger branch of its facing registers; not adopted)
+     - +2.8
+     - 0
+     - +6.6
+     - --
+     - 0
+     - --
+   * - K6
+     - top
+     - closure, eighth round
+     - kit-update ECO on T19 (stopped in its third round; not adopted)
+     - -29.6
+     - --
+     - +8.3
+     - --
+     - 694
+     - --
 
 Overflow counts tracks over the global router's adjusted capacity; from R-B4 and R-T4 on, every such edge
 still has free tracks. The records are ``first_synthesis.rst``, ``placement.rst``, ``route.rst``, ``eco.rst``,

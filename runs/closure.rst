@@ -566,3 +566,91 @@ catches 28 of 30 and 20 of 20, the top 27 of 30 and 19 of 20.
 CI's clean clone of commit 4809158 ran ``.ci/run`` in 33 min 46 s and passed, beside a partial sign-off
 run of the top's clocks check. It rebuilt the same layouts (top final DEF sha256 ``846a0af1d487f740...``,
 bank GDS ``e79efe4c7398ae2f...``).
+
+Eighth round: the top laid out again for the restart fix, not adopted
+----------------------------------------------------------------------
+
+A frame started by writing ENABLE and RESTART together, while a beat is already offered, reads
+``FRAGMENTS`` short by that beat's covered fragments, because the stream gate lets the beat in before it
+closes and ``oit_restart_sequencer`` clears the count 18 cycles into the restart. The testbench's restart
+run now checks this case (commit 41fd44d) and fails on the frozen RTL. Clearing the count as the restart
+starts mends it (commit faa7e4d: the restart run and every other run pass). The change sits in the top's
+control block, so the bank keeps B8 and the top was synthesized, placed and routed anew from the same
+scripts. The new netlist (84,904 cells) gets a placement unlike T13's, and every figure below is of that
+placement. The new layout did not close, so the RTL went back to the frozen state (commit 973f106), the
+top stays at T17, and the restart run stands in ``signoff/pending`` as a listed miss, with the top's
+coverage and mutant checks, which stop on a failing run.
+
+Route run T18
+~~~~~~~~~~~~~
+
+T18 ran the flow as it stood. The tree split the 1,270 corridor registers that face bank 2 between two
+level-5 branches (549 and 721 registers), so no buffer below level 4 held 70% of them, and the bank's
+clock pin went onto ``clkbuf_1_0_0_clk`` at 342.6 ps against 383.7 ps in the tree. At FF bank 2's pin
+was then reached at 146 ps and the corridor register facing it at 479 ps::
+
+    146.2  146.2   clock network delay (propagated)
+    ...    455.4   data arrival time                    (u_bank2/tile_req_tile[1], two HB3 cells)
+    478.9  478.9   clock network delay (propagated)     (u_corridor_stage2.top_tile_req_tile[1])
+                   -35.1   slack (VIOLATED)
+
+The first ECO round could not pad these ends (hold stayed at -35.1 ps), added 2,115 cells for setup, and
+crowded the corner of bank 2 at (383.8, 108.0) um with 260 cells within 10 um. Its router left 11
+violations there, all shorts and spacing between the new nets, and the extraction refused the layout
+(``RCX-0577 16 faults of the layout; no parasitics are kept``). Two further router calls on the same
+wires, tried as a scratch change to the ECO stage, left 7 and then 6, and routing only the shorted nets
+again did not settle either (5 to 25 violations over the rounds), so neither was kept.
+
+Route run T19
+~~~~~~~~~~~~~
+
+In T19 a bank's clock pin tried the buffers over half of its facing registers too, when none over 70% of
+them brings the pin within 10 ps of its arrival in the tree (commit 7d889a0, taken back in fa17340
+because it was not tried on T17's placement). Bank 2 hangs on
+``clkbuf_8_5_0_clk`` (721 registers below it) at 371.1 ps; banks 0, 1 and 3 keep their branches.
+
+=====================================  ====================  ====================
+Figure (flow, extracted wires)         T18                   T19
+=====================================  ====================  ====================
+Tree stage, SS setup / FF hold         -28.5 / +4.6 ps       -10.3 / +8.2 ps
+Route stage, SS setup / FF hold        -69.6 / -35.1 ps      -71.0 / -14.5 ps
+Port registers from the mean, SS / FF  41.5 / 22.6 ps        37.8 / 17.5 ps (37.8 / 17.3 ps after
+                                                             the ECO stage)
+ECO stage, first round                 2,115 cells added;    2,484 cells added, 2,538 resized or
+                                       11 router violations  moved; -39.3 ps at SS on one routed net
+ECO stage, second round                not reached           223 cells added; +1.4 ps setup at SS,
+                                                             +6.6 ps hold at FF, 0 router violations
+=====================================  ====================  ====================
+
+The corner of bank 2 stays the most crowded place of the top: the second round's router spent 44 of its
+64 passes there before it cleared the last violations. ``make final-timing`` on the finished T19 passes
+in every mode and corner: func SS setup +2.8 ps, FF hold +6.6 ps, shift SS setup +185.1 ps, no router
+violation (T17: +13.1 ps and +8.3 ps). Its port registers sit within 37.8 ps of the mean at SS, under the
+43.45 ps of sign-off but over the plan's 30 ps (T17: 23.8 ps). In the final netlist 8,881 of 130,705
+cells are named ``hold*`` (6.8%) and 15,131 are HB cells (11.6%). The SLVT share is 15.6% at the top and
+8.1% over all levels. The partial sign-off run P-T19 (record ``signoff.rst``) passed slack at +3.3 ps
+setup and +6.3 ps hold and failed slew on two corridor pins (402.9 ps and 390.7 ps at SS against 320 ps),
+which the flow's extraction had counted under the limit.
+
+Kit-update ECO on T19 (run K6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the updated kit T19 read -5.0 ps at SS on two input port paths into ``u_input_stage.beat_port``, with
+43 slew and load misses. The first round added 66 cells and resized 83, and its router left 32 violations
+at the upper left corner of bank 2, where the extraction refused the shorted nets. With a scratch change
+that extracted such a level all the same (commits b08a315 and aadd927, taken back in 722aad7 and 269da87),
+the rounds went on and made it worse:
+
+=======  ===========================  =======================  ===========================
+Round    Cells                        Router violations left   SS setup after the round
+=======  ===========================  =======================  ===========================
+1        66 added, 83 resized         32                       -62.9 ps
+2        14 added, 28 resized         694                      -29.6 ps
+3        1 added, 6 resized           not finished             --
+=======  ===========================  =======================  ===========================
+
+The third round was stopped when the RTL went back. The corner of bank 2 is where the corridor to banks
+2 and 3 leaves the hub. T19 packs 260 cells within 10 um of it, and every ECO there so far has had to
+route through a channel that the frozen layout already fills. The next layout of the top has to leave
+room at that corner (a placement blockage or a lower density beside the bank's halo) before its ECO can
+route, and its bank clock pins need the choice above or a better one.

@@ -9,7 +9,7 @@ oit_bank,excepted_endpoints,0
 oit_bank,exceptions,2
 oit_bank,hold_slack_ns,0.0129
 oit_bank,period_ns,0.869
-oit_bank,power_mw,180.563
+oit_bank,power_mw,180.085
 oit_bank,setup_slack_ns,0.08366
 oit_bank,synth_cells,41826
 oit_bank,timed_endpoints,56642

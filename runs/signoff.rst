@@ -463,3 +463,53 @@ S-B9 and S-T7 used the testbench before it.
 
 After S-T7, ``make kit-margin`` read T17 on the run's own extraction: crossbar to bank 95.0 ps, corridor
 59.2 ps, write-out 57.0 ps, every group over the 43 ps kept for the kit update (pass), the figures of S-T6.
+
+Eighth round: the bank, and the top's layout T19 of the restart fix
+-------------------------------------------------------------------
+
+Bank, whole run S-B10
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/oit_bank.toml -j 8 --record`` on a checkout of commit 41fd44d (the restart fix and
+its testbench check; the RTL went back to the frozen state afterwards, which changes nothing in the bank),
+on a build made from an empty folder on this machine: the bank's GDS is S-B8's
+(sha256 ``e79efe4c7398ae2f...``). It took 16 minutes. Verdict: ``SIGNOFF PASS oit_bank: 28 passed``.
+
+=======================================  ===========================================================
+Figure (run S-B10)                       Value
+=======================================  ===========================================================
+Setup slack, func SS                     +83.7 ps
+Hold slack, FF                           +12.9 ps
+Power, TT, testbench workload            180.1 mW (S-B9: 180.6 mW, before the workload run's
+                                         held-port eviction on bank 0 changed its activity)
+Mutants                                  28 of 30 and 20 of 20 caught (survivors 23 and 27, argued in
+                                         ``mutants.rst``)
+=======================================  ===========================================================
+
+The bank's own testbench run is the workload run, which the restart fix does not touch. The top's layout
+T19 of the restart fix was not adopted (record ``closure.rst``, "Eighth round"), so the top's last whole
+run is still S-T7 on T17.
+
+Top, partial run P-T19
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/oit_top.toml --only slack,electrical,parasitics,equiv -j 4`` (its own output
+folder) on commit 7d889a0 and route run T19, beside the bank's build of S-B10. It took 48 minutes.
+Verdict: ``SIGNOFF FAIL oit_top``, 3 passed; failed: electrical.
+
+=======================================  ===========================================================
+Check (run P-T19)                        Result
+=======================================  ===========================================================
+slack                                    pass, 48 items: setup +3.3 ps, hold +6.3 ps at worst
+equiv                                    pass
+parasitics                               pass
+electrical                               fail on slew: 2 pins over 320 ps at SS, 1 at TT
+=======================================  ===========================================================
+
+::
+
+    fail slew/func/SS: 2 pins over; worst u_corridor_stage2.bank_lane_data[184]$_DFF_P_/D 0.4029 ns (at most 0.32), u_corridor_stage2.bank_lane_data[75]$_DFF_P_/D 0.3907 ns (at most 0.32)
+    fail slew/func/TT: 1 pins over; worst u_corridor_stage2.bank_lane_data[184]$_DFF_P_/D 0.3421 ns (at most 0.32)
+
+The flow's own extraction counted no pin over the limit after T19's ECO stage. T19 was not adopted, so
+the miss is not in ``signoff/pending``. Every other check of the top has not run on T19.

@@ -9,7 +9,7 @@ register-file macros.
 
 ![Routed top level with its four banks](runs/oit_top_route.png)
 
-The bank is signed off: its whole sign-off run S-B8 gave `SIGNOFF PASS` (layout B8, commit 0e3eb65; the GDS merge writes no date, so a rebuild gives the same file), and S-B9 gave it again on this machine's build (commit f87ab41). The top is **not signed off**. Its latest whole run S-T7 on route run T17 (commit f87ab41, right after S-B9) passed every item of every check in 244 minutes: timing in every mode and corner, the port registers within 22.4 ps of the mean at SS (limit 43.45 ps), static drop 1.31% VDD and 1.60% VSS (limit 2%), equivalence, the RTL comparison, mutants, LVS, DRC, routing and electrical rules. Its verdict was still `SIGNOFF FAIL oit_top (not signed off): 28 passed; failed: clocks`, because the pending row `oit_top:clocks` no longer covered a failure, and the sign-off command fails a row that covers nothing. The row is removed, and no whole run on a commit without it has been made. The results are in [runs/signoff.rst](runs/signoff.rst) and
+The bank is signed off: its whole sign-off run S-B8 gave `SIGNOFF PASS` (layout B8, commit 0e3eb65; the GDS merge writes no date, so a rebuild gives the same file), and S-B9 and S-B10 gave it again on this machine's builds (commits f87ab41 and 41fd44d). The top is **not signed off**. Its latest whole run S-T7 on route run T17 (commit f87ab41, right after S-B9) passed every item of every check in 244 minutes: timing in every mode and corner, the port registers within 22.4 ps of the mean at SS (limit 43.45 ps), static drop 1.31% VDD and 1.60% VSS (limit 2%), equivalence, the RTL comparison, mutants, LVS, DRC, routing and electrical rules. Its verdict was still `SIGNOFF FAIL oit_top (not signed off): 28 passed; failed: clocks`, because the pending row `oit_top:clocks` no longer covered a failure, and the sign-off command fails a row that covers nothing. The row is removed, and no whole run on a commit without it has been made. The testbench's restart run fails on the frozen RTL: a frame started by writing ENABLE and RESTART together while a beat is offered reads `FRAGMENTS` short by that beat. The mend (clear the count as the restart starts) passes every run but changes the top's netlist, and its new layout T19 did not close (its kit-update ECO leaves router violations at the corner of bank 2), so the RTL stays frozen and the restart run, with the top's coverage and mutant checks that stop on it, is listed in `signoff/pending`. The results are in [runs/signoff.rst](runs/signoff.rst) and
 [runs/closure.rst](runs/closure.rst), and open items are listed in `signoff/pending`. Both levels are
 synthesized, placed, clock-tree built, routed and mended by an ECO stage at full size to GDS with no router
 violation. The late kit update is applied by a script and an ECO stage at both levels
@@ -41,11 +41,11 @@ and write-out paths at the kit margin); the whole runs are S-B9 and S-T7.
 | Slew limit | 320 ps | no pin over at any corner | electrical check of S-T7 |
 | SLVT share | at most 25% of cells | bank 3.2%, top 15.0%, all levels 7.8% | `make checks` on B8 and T17 (CI's clone of commit ec2b008) |
 | Static IR drop | 1.0% bank, 2.0% top | bank 0.64% (S-B8); top 1.31% VDD (at `u_bank1`), 1.60% VSS (at `u_bank0`), with each bank's whole current on one node at its middle (S-T4 on T15's grid: 4.83% and 4.71%) | S-B8, S-T7 (S-T5 read the same on T16's grid), studies G2 and G3 |
-| Power | | bank 180.6 mW at TT on the workload (113.9 mW in its 18 register files); top 961.5 mW: each bank at the 180.6 mW of S-B9 and the hub 239.1 mW | S-B9, S-T7 |
+| Power | | bank 180.6 mW at TT on the workload in S-B9 (113.9 mW in its 18 register files), 180.1 mW in S-B10 after the workload run gained the held-port eviction; top 961.5 mW: each bank at the 180.6 mW of S-B9 and the hub 239.1 mW | S-B9, S-B10, S-T7 |
 | Fragment to node latency | at most 14 cycles | 11 cycles (bank 2 and 3; 9 at banks 0 and 1) | testbench run `latency`, sign-off bench check |
 | Sustained throughput | at least 7,600 fragments per kcycle | 8,000 | testbench run `workload` |
 | Lockstep throughput | about 6,000 (node-path bound) | 5,800 | testbench run `lockstep` |
-| Mutants caught | 85% of 30, 70% of 20 | bank 28 of 30 and 20 of 20 with the held-port eviction check (19 of 20 before, S-B9); top 27 of 30 and 19 of 20 | `--only mutants` runs on commit 4d04ddc, S-B9, S-T7 |
+| Mutants caught | 85% of 30, 70% of 20 | bank 28 of 30 and 20 of 20 (S-B10); top 27 of 30 and 19 of 20 before the restart check, not judged since, because the check stops on the failing restart run (listed) | S-B10, `--only mutants` run on commit 4d04ddc |
 | Synthesized cells | 110,000 a level at most | bank 41,826, top 84,911 | S-B6, synthesis of commit b990e98 |
 | Placed instances | about 260,000 and 92 macros | 324,198 (four banks of 50,207 and the top's 123,370, fill and taps aside) and 92 register files | B8, T12 |
 | Hold cells at the top | under 10% of its cells | 9,235 cells named hold (7.2% of 127,518 in the final netlist, fill, tap and decap cells aside); 14,815 HB cells (11.6%), 9,061 of them hold cells and most of the rest buffers of timing repair; T16 had 9,620 and 15,393, T9 19,215 and 25,344 | T17 (count in runs/closure.rst), study C1 |
@@ -53,7 +53,7 @@ and write-out paths at the kit margin); the whole runs are S-B9 and S-T7.
 | Late kit update by ECO | no banned cell, all targets on the new capacitance | no banned cell at either level; the bank needs no change (+65.3 ps); the top's ECO adds 57 cells and resizes 161 in three rounds (frozen comparison), from -1.9 ps to +11.6 ps setup at SS and +8.1 ps hold at FF, every mode and corner met; both ECO netlists equal to the RTL; the bank ECO's checks pass but for the frozen check (P-BE1 on B8: +76.2 ps, +13.2 ps, 0.64% drop); the top ECO's sign-off has not run | `make kit-eco-ci kit-eco-kept` on B8 and T17 (run K5), partial run P-BE1 |
 | CI time from a clean clone | under 60 minutes | 33 min 46 s on commit 4809158, beside a partial sign-off run (32 min 18 s on 29b385b, alone) | `.ci/run` on a clean clone |
 
-Open, each with its figure in `signoff/pending` or above: the top is not signed off (S-T7 passed every item, but its verdict
+Open, each with its figure in `signoff/pending` or above: the restart run's `FRAGMENTS` miss, whose mend waits for a top layout that closes with its kit-update ECO (route run T19 and ECO run K6 in runs/closure.rst); the top is not signed off (S-T7 passed every item, but its verdict
 is FAIL on the stale row, and a whole run without the row has not been made); the ECO's sign-off, whose bank run the
 frozen check cannot judge (a `tool:` row) and whose top run was not made; decap cells in the fill (trial D1 passed,
 not adopted, because it changes the bank's timing views and so the top's layout); one `make signoff` from a clean
