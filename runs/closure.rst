@@ -654,3 +654,7 @@ The third round was stopped when the RTL went back. The corner of bank 2 is wher
 route through a channel that the frozen layout already fills. The next layout of the top has to leave
 room at that corner (a placement blockage or a lower density beside the bank's halo) before its ECO can
 route, and its bank clock pins need the choice above or a better one.
+
+CI's clean clone of commit 973f106 ran ``.ci/run`` in 29 min 46 s and passed, alone on the machine. It
+rebuilt T17 (top final DEF sha256 ``846a0af1d487f740...``) and B8; the top's front sign-off run ended
+``SIGNOFF PARTIAL`` with bench, coverage and mutants open under their pending rows.
