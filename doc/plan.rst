@@ -268,6 +268,9 @@ sequence is:
    and clears the per-bank request counts.
 5. Release ``alloc_hold`` after the pulse.
 
+``FRAGMENTS`` is cleared in the cycle the restart starts. The stream gate closes one cycle later, so a beat
+accepted before it closes is counted in the new frame.
+
 The window in step 4 comes from bank 3, the farthest. It sees the clear 3 cycles after the control drives
 it. A request it sent just before then reaches the counter by cycle 6, and it must be counted before the
 clear, or the bank would later receive one index more than it can hold. Its first new request leaves at
@@ -662,6 +665,12 @@ Changes after the freeze:
   top's sign-off compared nothing, with ``read_slang: these cells are in no Liberty file and no
   [[macro]]: $mem_v2``, because memory inference cannot map an array whose entries take different
   clocks. The hardware is the same, which the equivalence check of the synthesized netlist shows.
+- ``oit_restart_sequencer`` clears ``FRAGMENTS`` as a restart starts, in place of 18 cycles later. Reason:
+  the restart run of the testbench failed on a frame started by writing ENABLE and RESTART together while
+  a beat was offered, because that beat was counted before the clear. The top is not laid out again for
+  it: its layout is synthesized from the sequencer as it stood (``rtl/base``), and a patch stage on the
+  routed database copies the new fan-in of ``fragments_clear`` from the synthesized RTL (four cells) and
+  moves the register's D pin onto it. The equivalence checks prove the patched netlist against the RTL.
 
 Targets
 -------

@@ -29,8 +29,10 @@ build/oit_bank/oit_bank.lef: build/oit_bank/oit_bank_SS.lib
 
 BANK_VIEWS = build/oit_bank/oit_bank.lef $(PNR_CORNERS:%=build/oit_bank/oit_bank_%.lib)
 
-# The top reads the placed bank's abstract and views
-build/oit_top/1_floorplan.odb: $(BANK_VIEWS)
+# The top reads the placed bank's abstract and views, and is laid out from its layout base
+build/oit_top/1_floorplan.odb: build/oit_top/base/synth.v constraints/oit_top.sdc $(PNR_COMMON) flow/oit_top.vars.tcl \
+		flow/floorplan.tcl flow/macros_oit_top.tcl flow/pins_oit_top.tcl flow/scan_swap.tcl $(BANK_VIEWS)
+	$(call PNR_STAGE,oit_top,floorplan,NETLIST=build/oit_top/base/synth.v)
 
 place-bank: build/oit_bank/3_place.odb $(BANK_VIEWS)
 place-top: build/oit_top/3_place.odb

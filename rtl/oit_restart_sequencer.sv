@@ -45,6 +45,10 @@ module oit_restart_sequencer (
           restarting <= 1'b1;
           alloc_hold <= 1'b1;
           step <= '0;
+
+          // Clear the fragment count as the restart starts. The stream gate closes one cycle later, and a
+          // beat accepted before it closes must stay counted.
+          fragments_clear <= 1'b1;
         end
       end else begin
         step <= step + 1'b1;
@@ -53,7 +57,6 @@ module oit_restart_sequencer (
         end
         if (step == 6'(RESTART_STEP)) begin
           alloc_restart <= 1'b1;
-          fragments_clear <= 1'b1;
         end
         if (step == 6'(RELEASE_STEP)) begin
           restarting <= 1'b0;
