@@ -94,7 +94,7 @@ ci: route
 	$(MAKE) -j3 ci-checks
 
 ci-checks: signoff-front unit check-floorplan checks equiv early signoff-routed-bank final-timing final-timing-bad \
-  kit-eco-ci
+  kit-eco-ci patch-cone-bad equiv-top-base-bad
 
 clean:
 	rm -rf build/*

@@ -29,3 +29,14 @@ equiv-top: $(EQUIV_RUN_DIR)/oit_top/synth.v build/equiv/oit_top/$(EQUIV_STAGE).v
 equiv: equiv-bank equiv-top
 
 .PHONY: equiv equiv-bank equiv-top
+
+# The top's layout base leaves out the functional patch, so its proof against the RTL must fail with
+# a difference: this shows that the proofs of the patched top see the patched registers
+equiv-top-base-bad: build/oit_top/base/synth.v
+	if $(call EQUIV_PROVE,oit_top,build/oit_top/base/synth.v,base,build/oit_top/base/stages); then \
+	  echo "equiv: the layout base passed against the RTL"; exit 1; \
+	fi
+	grep -q "equiv: oit_top base not equivalent" $(EQUIV_WORK)/oit_top/base.progress
+	echo "equiv: the layout base differs from the RTL, as it must"
+
+.PHONY: equiv-top-base-bad

@@ -1,7 +1,7 @@
 # Final stage
 
 source [file dirname [info script]]/setup.tcl
-read_db $build/5_eco.odb
+read_db $build/[expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "5_eco"}].odb
 
 # Fill the rows with plain fillers of each threshold voltage, which match their neighbours'
 # implants. Decap cells are left out, because their M1 can break spacing to the finished wiring.

@@ -22,6 +22,36 @@ build/%/5_eco.odb: build/%/5_eco_1.odb
 build/%/6_final.odb: build/%/5_eco.odb flow/finish.tcl flow/merge_gds.py
 	$(call PNR_STAGE,$*,finish)
 
+# The top's functional patch. The top is laid out from its layout base (flow/synth.mk), and these
+# registers' next state changed in the RTL since (Tondern-OIT specification, "Changes after the
+# freeze"). Their fan-in cones are read from the synthesized RTL, with the cells' slow-corner views,
+# and built into the routed top before it is finished.
+PATCH_REGISTERS_oit_top = u_control.u_restart_sequencer.fragments_clear$$_DFF_P_
+PATCH_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+PATCH_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,\
+	$(wildcard $(PATCH_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
+	$(wildcard $(PATCH_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib))
+PATCH_BLOCKS = $(PATCH_LIB_DIR)/fakeregfile_64x64.lib $(PATCH_LIB_DIR)/fakeregfile_128x64.lib build/oit_bank/oit_bank_SS.lib
+
+build/oit_top/patch_cells.tcl: build/oit_top/synth.v flow/patch_cone.py build/oit_bank/oit_bank_SS.lib
+	$(PATCH_CONE) --register '$(PATCH_REGISTERS_oit_top)' > $@.part
+	mv $@.part $@
+
+# The generator must stop on a register that the netlist lacks, and on a cone that reaches a block
+PATCH_CONE = python3 flow/patch_cone.py --netlist build/oit_top/synth.v --liberty $(PATCH_LIBERTY) --blocks $(PATCH_BLOCKS)
+
+patch-cone-bad: build/oit_top/synth.v flow/patch_cone.py build/oit_bank/oit_bank_SS.lib
+	! $(PATCH_CONE) --register no_such_register > /dev/null 2> build/oit_top/patch_bad_1.log
+	grep "no register no_such_register" build/oit_top/patch_bad_1.log
+	! $(PATCH_CONE) --register 'u_port_stage0.top_tile_req_valid$$_DFF_P_' > /dev/null 2> build/oit_top/patch_bad_2.log
+	grep "reaches the block or macro u_bank0" build/oit_top/patch_bad_2.log
+
+build/oit_top/5_patch.odb: build/oit_top/5_eco.odb build/oit_top/patch_cells.tcl flow/patch.tcl flow/scenes.tcl
+	$(call PNR_STAGE,oit_top,patch,$(ROUTE_VARIABLES))
+
+build/oit_top/6_final.odb: build/oit_top/5_patch.odb flow/finish.tcl flow/merge_gds.py build/oit_bank/final.gds
+	$(call PNR_STAGE,oit_top,finish,FINISH_INPUT=5_patch)
+
 build/%/final.def build/%/final.gds build/%/final.v build/%/final.spef: build/%/6_final.odb
 	@test -f $@
 
@@ -43,11 +73,13 @@ finish-bank: build/oit_bank/final.gds $(BANK_LIBS)
 cts-top: build/oit_top/4_cts.odb
 route-top: build/oit_top/5_route.odb
 eco-top: build/oit_top/5_eco.odb
+patch-top: build/oit_top/5_patch.odb
 finish-top: build/oit_top/final.gds
 
-.PHONY: cts-bank route-bank eco-bank finish-bank cts-top route-top eco-top finish-top
+.PHONY: patch-cone-bad cts-bank route-bank eco-bank finish-bank cts-top route-top eco-top patch-top finish-top
 
-.PRECIOUS: build/%/4_cts.odb build/%/5_route.odb build/%/5_eco_1.odb build/%/5_eco.odb build/%/6_final.odb
+.PRECIOUS: build/%/4_cts.odb build/%/5_route.odb build/%/5_eco_1.odb build/%/5_eco.odb build/%/6_final.odb \
+  build/oit_top/5_patch.odb build/oit_top/patch_cells.tcl
 
 # Draw the routed levels into runs/
 runs/%_route.png: build/%/final.def flow/pictures.tcl
