@@ -541,6 +541,26 @@ the run did not measure the figure.
      - --
      - 694
      - --
+   * - T20
+     - top
+     - closure, ninth round
+     - T17's routed database with the restart fix's functional patch (4 cells), fill and GDS
+     - +13.1
+     - 0
+     - +8.3
+     - --
+     - 0
+     - --
+   * - K7
+     - both
+     - closure, ninth round
+     - kit-update ECO on B8 and T20, three rounds
+     - +10.0
+     - 0
+     - +8.1
+     - --
+     - 0
+     - --
 
 Overflow counts tracks over the global router's adjusted capacity; from R-B4 and R-T4 on, every such edge
 still has free tracks. The records are ``first_synthesis.rst``, ``placement.rst``, ``route.rst``, ``eco.rst``,

@@ -9,7 +9,7 @@ register-file macros.
 
 ![Routed top level with its four banks](runs/oit_top_route.png)
 
-The bank is signed off: its whole sign-off run S-B8 gave `SIGNOFF PASS` (layout B8, commit 0e3eb65; the GDS merge writes no date, so a rebuild gives the same file), and S-B9 and S-B10 gave it again on this machine's builds (commits f87ab41 and 41fd44d). The top is **not signed off**. Its latest whole run S-T7 on route run T17 (commit f87ab41, right after S-B9) passed every item of every check in 244 minutes: timing in every mode and corner, the port registers within 22.4 ps of the mean at SS (limit 43.45 ps), static drop 1.31% VDD and 1.60% VSS (limit 2%), equivalence, the RTL comparison, mutants, LVS, DRC, routing and electrical rules. Its verdict was still `SIGNOFF FAIL oit_top (not signed off): 28 passed; failed: clocks`, because the pending row `oit_top:clocks` no longer covered a failure, and the sign-off command fails a row that covers nothing. The row is removed, and no whole run on a commit without it has been made. The testbench's restart run fails on the frozen RTL: a frame started by writing ENABLE and RESTART together while a beat is offered reads `FRAGMENTS` short by that beat. The mend (clear the count as the restart starts) passes every run but changes the top's netlist, and its new layout T19 did not close (its kit-update ECO leaves router violations at the corner of bank 2), so the RTL stays frozen and the restart run, with the top's coverage and mutant checks that stop on it, is listed in `signoff/pending`. The results are in [runs/signoff.rst](runs/signoff.rst) and
+The bank is signed off: its whole sign-off run S-B8 gave `SIGNOFF PASS` (layout B8, commit 0e3eb65; the GDS merge writes no date, so a rebuild gives the same file), and S-B9 and S-B10 gave it again on this machine's builds (commits f87ab41 and 41fd44d). The top is **not signed off**. Its latest whole run S-T7 on route run T17 (commit f87ab41, right after S-B9) passed every item of every check in 244 minutes: timing in every mode and corner, the port registers within 22.4 ps of the mean at SS (limit 43.45 ps), static drop 1.31% VDD and 1.60% VSS (limit 2%), equivalence, the RTL comparison, mutants, LVS, DRC, routing and electrical rules. Its verdict was still `SIGNOFF FAIL oit_top (not signed off): 28 passed; failed: clocks`, because the pending row `oit_top:clocks` no longer covered a failure, and the sign-off command fails a row that covers nothing. The row is removed, and no whole run on a commit without it has been made. The RTL clears `FRAGMENTS` as a restart starts, a change after the freeze that the testbench's restart run checks (a frame started by writing ENABLE and RESTART together while a beat is offered). The top is not laid out again for it: it is placed and routed from its layout base (the RTL with the restart sequencer as frozen, in `rtl/base/`, whose netlist is T17's byte for byte), and the flow's patch stage builds the new fan-in of the one changed register from the synthesized RTL into the routed database (4 cells, 11 nets routed again, no other cell moved) before fill and GDS. The result is layout T20; the proofs show its netlist equal to the RTL, and the layout base alone unequal. The results are in [runs/signoff.rst](runs/signoff.rst) and
 [runs/closure.rst](runs/closure.rst), and open items are listed in `signoff/pending`. Both levels are
 synthesized, placed, clock-tree built, routed and mended by an ECO stage at full size to GDS with no router
 violation. The late kit update is applied by a script and an ECO stage at both levels
@@ -71,10 +71,10 @@ counts as signed off; items not met yet are listed in `signoff/pending`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the lock, design, testbench, coverage and mutant checks of sign-off, the unit testbenches, synthesis, placement, clock trees and routing of both levels at full size to GDS, the floorplan, scan, four-state and SLVT checks, equivalence of the netlists with the RTL, the early sign-off of both placed levels, the bank's routed checks, the final timing and layout gate of both levels in every mode and corner, and the kit update with its ECO of both levels, their banned-cell count, final timing and equivalence; about 36 minutes from a clean clone |
+| `make ci` | the test command: the lock, design, testbench, coverage and mutant checks of sign-off, the unit testbenches, synthesis, placement, clock trees and routing of both levels at full size to GDS, the floorplan, scan, four-state and SLVT checks, equivalence of the netlists with the RTL, the early sign-off of both placed levels, the bank's routed checks, the final timing and layout gate of both levels in every mode and corner, the kit update with its ECO of both levels, their banned-cell count, final timing and equivalence, and two checks that must fail on bad inputs: the patch generator on a missing register and on a cone into a bank, and the proof of the top's unpatched layout base against the RTL; about 36 minutes from a clean clone |
 | `make bench` | the twelve testbench runs on the RTL |
 | `make unit` | the unit testbenches of the lane, bank, top datapath and control |
-| `make synth`, `make place`, `make route` | synthesis, placement, and clock tree through GDS of both levels into `build/` |
+| `make synth`, `make place`, `make route` | synthesis, placement, and clock tree through GDS of both levels into `build/`; the top is placed from its layout base (`make synth-top-base`) and takes the functional patch on its routed database (`make patch-top`) |
 | `make checks` | scan shift simulation through every chain, four-state reset simulation and SLVT share |
 | `make equiv` | equivalence of the synthesized and routed netlists with the RTL |
 | `make final-timing` | timing of both routed levels in every mode and corner, with their routing, supply and macro checks |
@@ -90,7 +90,7 @@ folder outside the checkout if you want results to survive a fresh checkout.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL, one module per file; `rtl/base/` holds the top's layout base of the restart sequencer, which only the top's layout synthesis reads |
 | `models/` | behavioural models of the register-file macros |
 | `tb/`, `tests/` | top-level testbench and reference model, unit testbenches, test inputs |
 | `model/` | protocol models of the tile residency and the lane pipeline |
