@@ -51,7 +51,7 @@ and write-out paths at the kit margin); the whole runs are S-B9 and S-T7.
 | Hold cells at the top | under 10% of its cells | 9,235 cells named hold (7.2% of 127,518 in the final netlist, fill, tap and decap cells aside); 14,815 HB cells (11.6%), 9,061 of them hold cells and most of the rest buffers of timing repair; T16 had 9,620 and 15,393, T9 19,215 and 25,344 | T17 (count in runs/closure.rst), study C1 |
 | Kit-update margin (corridor, write-out) | 43 ps kept | crossbar to bank 95.0 ps, corridor 59.2 ps, write-out 57.0 ps on sign-off's extraction; on the flow's own, write-out reads 40.7 ps on two endpoints (79.7 and 51.0 ps for the others) | `make kit-margin` on T17 with the extraction of S-T6 (S-T7 judged the same layout) |
 | Late kit update by ECO | no banned cell, all targets on the new capacitance | no banned cell at either level; the bank needs no change (+65.3 ps); the top's ECO adds 57 cells and resizes 161 in three rounds (frozen comparison), from -1.9 ps to +11.6 ps setup at SS and +8.1 ps hold at FF, every mode and corner met; both ECO netlists equal to the RTL; the bank ECO's checks pass but for the frozen check (P-BE1 on B8: +76.2 ps, +13.2 ps, 0.64% drop); the top ECO's sign-off has not run | `make kit-eco-ci kit-eco-kept` on B8 and T17 (run K5), partial run P-BE1 |
-| CI time from a clean clone | under 60 minutes | 29 min 46 s on commit 973f106, alone (33 min 46 s on 4809158) | `.ci/run` on a clean clone |
+| CI time from a clean clone | under 60 minutes | 36 min 3 s on commit 31961b4, beside a whole sign-off run of the top at 8 threads (29 min 46 s on 973f106, alone); it rebuilt T20 and K7 exactly | `.ci/run` on a clean clone |
 
 Open, each with its figure in `signoff/pending` or above: the restart run's `FRAGMENTS` miss, whose mend waits for a top layout that closes with its kit-update ECO (route run T19 and ECO run K6 in runs/closure.rst); the top is not signed off (S-T7 passed every item, but its verdict
 is FAIL on the stale row, and a whole run without the row has not been made); the ECO's sign-off, whose bank run the
