@@ -513,3 +513,89 @@ electrical                               fail on slew: 2 pins over 320 ps at SS,
 
 The flow's own extraction counted no pin over the limit after T19's ECO stage. T19 was not adopted, so
 the miss is not in ``signoff/pending``. Every other check of the top has not run on T19.
+
+Ninth round: the top's layout T20 (T17 with the restart patch) and its ECO K7
+----------------------------------------------------------------------------
+
+Top, whole run S-T8 (stopped: out of memory)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/oit_top.toml -j 8 --record`` on a checkout of commit 31961b4 (the pending rows of the
+restart run, coverage and mutants removed) and route run T20, started at 02:30. CI's clean-clone run and,
+after it, the partial run P-TE7 ran beside it. At 03:32 the kernel's out-of-memory killer ended the
+sign-off command's own process (22.3 GB resident), and the run ended with exit status 137 and no
+verdict. Its checks that had finished passed:
+
+=======================================  ===========================================================
+Check (run S-T8, before it stopped)      Result
+=======================================  ===========================================================
+lock, design, size, structure            pass
+bench                                    pass, 16 of 16 items (the restart run included)
+coverage                                 pass, 3 of 3 items
+equiv, rtl                               pass, 6 of 6 items each (T20's netlist against the
+                                         synthesized RTL and against the RTL)
+placement                                pass, 4 of 4 items
+gatesim                                  pass, 24 of 24 items
+mutants                                  pass: 27 of 30 (2 others proved equivalent) and 19 of 20
+crossings                                pass, 7 of 7 items
+=======================================  ===========================================================
+
+Grid, routing, parasitics and power were under way, and the other checks had not started. S-T8 is not a
+sign-off, and ``signoff.csv`` was not written. A whole run takes about four hours alone, and one did not
+fit in the rest of the session, so the top stays not signed off. Two sign-off runs side by side with CI
+need more than the machine's 47 GB; whole runs of the top must run alone.
+
+Top ECO, partial runs P-TE7 and P-TE7b
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/oit_top_eco.toml --only frozen,equiv,slack,electrical,parasitics -j 4`` (P-TE7, 49
+minutes) and ``--only structure,rtl,placement,macros,grid,routing,antenna,power,ir -j 3`` (P-TE7b, 91
+minutes), each with its own output folder, on commit 31961b4's content and the ECO run K7 of T20. Both
+ended ``SIGNOFF PARTIAL`` with every check that ran passed; antenna is not applicable (the kit has no
+antenna rules).
+
+=======================================  ===========================================================
+Figure (runs P-TE7, P-TE7b)              Value
+=======================================  ===========================================================
+Setup slack, func SS / TT / FF           +12.3 / +102.7 / +150.9 ps; shift SS +140.2 ps
+Hold slack, worst                        +7.9 ps (FF); SS +23.2 ps, TT +13.1 ps
+Frozen comparison with T20               ports, pins, pin order and outline kept; 219 cells added,
+                                         0 removed, 410 resized, 69 moved, 6,677 nets routed again
+Electrical, parasitics, equiv            pass (13, 3 and 6 items)
+Static IR drop                           1.60% (11.2 mV), limit 2%
+Power, TT, testbench workload            961.1 mW, each bank at the 180.1 mW of its own run
+Placed cells, wire                       127,717; 2,515,278 um; 0 router violations
+=======================================  ===========================================================
+
+Not run on the top's ECO: lock, design, bench, coverage, mutants, gatesim, size, crossings, drc, lvs,
+corners, clocks, sdc, constrained, exceptions, levels and goals.
+
+Top, partial run P-T20
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/oit_top.toml --only parasitics,slack,electrical,corners,power,ir,grid,macros,routing,antenna,lvs
+-j 8`` (its own output folder) on a checkout of commit 746073c and route run T20, alone on the machine from
+06:08. At 07:39 its routing and ir checks had not finished, and the run was stopped there, so it wrote no
+verdict and no report; the lines below are its log's, and the slacks are read from its timing tables
+(``timing/MODE/CORNER/sta.tsv``, the least slack of each kind).
+
+=======================================  ===========================================================
+Check (run P-T20)                        Result
+=======================================  ===========================================================
+slack                                    pass, 48 of 48 items: func setup SS / TT / FF +15.6 / +108.2 /
+                                         +153.6 ps, shift SS +161.2 ps; hold SS / TT / FF +22.9 /
+                                         +12.7 / +5.6 ps (FF: input port ``m_axi_rdata[8]`` into
+                                         ``u_control.u_axi_master.tile_rdata[8]``)
+corners                                  pass, 11 of 11 items
+electrical, parasitics                   pass, 13 of 13 and 3 of 3 items
+lvs                                      pass, 7 of 7 items
+grid, power, macros                      pass, 7, 4 and 11 items
+antenna                                  not applicable: the kit has no antenna rules
+routing, ir                              stopped unfinished
+drc, clocks, sdc, constrained,           not run on T20
+exceptions, levels, goals
+=======================================  ===========================================================
+
+S-T7 on T17 read hold +7.7 ps at FF; on T20 the worst hold end is an input port path at +5.6 ps, whose
+budget counts from the mean clock arrival of the top's registers. The flow's final gate read +8.31 ps
+at FF on T20, as on T17; which end it took was not compared.

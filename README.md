@@ -9,7 +9,7 @@ register-file macros.
 
 ![Routed top level with its four banks](runs/oit_top_route.png)
 
-The bank is signed off: its whole sign-off run S-B8 gave `SIGNOFF PASS` (layout B8, commit 0e3eb65; the GDS merge writes no date, so a rebuild gives the same file), and S-B9 and S-B10 gave it again on this machine's builds (commits f87ab41 and 41fd44d). The top is **not signed off**. Its latest whole run S-T7 on route run T17 (commit f87ab41, right after S-B9) passed every item of every check in 244 minutes: timing in every mode and corner, the port registers within 22.4 ps of the mean at SS (limit 43.45 ps), static drop 1.31% VDD and 1.60% VSS (limit 2%), equivalence, the RTL comparison, mutants, LVS, DRC, routing and electrical rules. Its verdict was still `SIGNOFF FAIL oit_top (not signed off): 28 passed; failed: clocks`, because the pending row `oit_top:clocks` no longer covered a failure, and the sign-off command fails a row that covers nothing. The row is removed, and no whole run on a commit without it has been made. The RTL clears `FRAGMENTS` as a restart starts, a change after the freeze that the testbench's restart run checks (a frame started by writing ENABLE and RESTART together while a beat is offered). The top is not laid out again for it: it is placed and routed from its layout base (the RTL with the restart sequencer as frozen, in `rtl/base/`, whose netlist is T17's byte for byte), and the flow's patch stage builds the new fan-in of the one changed register from the synthesized RTL into the routed database (4 cells, 11 nets routed again, no other cell moved) before fill and GDS. The result is layout T20; the proofs show its netlist equal to the RTL, and the layout base alone unequal. The results are in [runs/signoff.rst](runs/signoff.rst) and
+The bank is signed off: its whole sign-off run S-B8 gave `SIGNOFF PASS` (layout B8, commit 0e3eb65; the GDS merge writes no date, so a rebuild gives the same file), and S-B9 and S-B10 gave it again on this machine's builds (commits f87ab41 and 41fd44d). The top is **not signed off**. Its whole run S-T7 on route run T17 (commit f87ab41) passed every item of every check in 244 minutes (timing in every mode and corner, port registers within 22.4 ps of the mean at SS against 43.45 ps, static drop 1.31% VDD and 1.60% VSS against 2%, equivalence, mutants, LVS, DRC, routing, electrical rules), but its verdict was `SIGNOFF FAIL` on the stale pending row `oit_top:clocks`, since removed. The top's layout is now T20, T17 with the restart patch below. Its whole run S-T8 was ended by the machine running out of memory (a second sign-off run and CI ran beside it) after 12 checks, all passed: bench with the restart run, coverage, mutants, equivalence, the RTL comparison, gate-level simulation, crossings, placement, design, size, structure and lock; the partial run P-T20 on T20 adds slack (+15.6 ps setup at SS, +5.6 ps hold at FF), corners, electrical, parasitics, LVS, grid, power and macros, all passed, and antenna not applicable; its routing and drop checks were stopped unfinished at the end of the session, and DRC and the constraint checks did not run on T20. No whole run of T20 has given a verdict. The RTL clears `FRAGMENTS` as a restart starts, a change after the freeze that the testbench's restart run checks (a frame started by writing ENABLE and RESTART together while a beat is offered). The top is not laid out again for it: it is placed and routed from its layout base (the RTL with the restart sequencer as frozen, in `rtl/base/`, whose netlist is T17's byte for byte), and the flow's patch stage builds the new fan-in of the one changed register from the synthesized RTL into the routed database (4 cells, 11 nets routed again, no other cell moved) before fill and GDS. The result is layout T20; the proofs show its netlist equal to the RTL, and the layout base alone unequal. The results are in [runs/signoff.rst](runs/signoff.rst) and
 [runs/closure.rst](runs/closure.rst), and open items are listed in `signoff/pending`. Both levels are
 synthesized, placed, clock-tree built, routed and mended by an ECO stage at full size to GDS with no router
 violation. The late kit update is applied by a script and an ECO stage at both levels
@@ -25,7 +25,7 @@ registers are in [doc/interface.rst](doc/interface.rst), chip integration is des
 
 Figures after routing are the flow's own, on extracted wires, unless a sign-off run is named. Every figure
 that touches a register file rests on its typical-only timing view and is an estimate. The bank's layout
-is B8 and the top's T17 (T13's placement and tree, the bank feed built before global routing, clock nets
+is B8 and the top's T20, which is T17 with the restart patch (4 cells; figures named after T17 or S-T7 are T17's) (T13's placement and tree, the bank feed built before global routing, clock nets
 routed first within a length bound, and the ECO stage that gives back hold padding and aims the corridor
 and write-out paths at the kit margin); the whole runs are S-B9 and S-T7.
 
@@ -45,19 +45,15 @@ and write-out paths at the kit margin); the whole runs are S-B9 and S-T7.
 | Fragment to node latency | at most 14 cycles | 11 cycles (bank 2 and 3; 9 at banks 0 and 1) | testbench run `latency`, sign-off bench check |
 | Sustained throughput | at least 7,600 fragments per kcycle | 8,000 | testbench run `workload` |
 | Lockstep throughput | about 6,000 (node-path bound) | 5,800 | testbench run `lockstep` |
-| Mutants caught | 85% of 30, 70% of 20 | bank 28 of 30 and 20 of 20 (S-B10); top 27 of 30 and 19 of 20 before the restart check, not judged since, because the check stops on the failing restart run (listed) | S-B10, `--only mutants` run on commit 4d04ddc |
+| Mutants caught | 85% of 30, 70% of 20 | bank 28 of 30 and 20 of 20 (S-B10); top 27 of 30 and 19 of 20 with the restart run in the bench | S-B10, S-T8 (stopped later, out of memory) |
 | Synthesized cells | 110,000 a level at most | bank 41,826, top 84,911 | S-B6, synthesis of commit b990e98 |
 | Placed instances | about 260,000 and 92 macros | 324,198 (four banks of 50,207 and the top's 123,370, fill and taps aside) and 92 register files | B8, T12 |
 | Hold cells at the top | under 10% of its cells | 9,235 cells named hold (7.2% of 127,518 in the final netlist, fill, tap and decap cells aside); 14,815 HB cells (11.6%), 9,061 of them hold cells and most of the rest buffers of timing repair; T16 had 9,620 and 15,393, T9 19,215 and 25,344 | T17 (count in runs/closure.rst), study C1 |
 | Kit-update margin (corridor, write-out) | 43 ps kept | crossbar to bank 95.0 ps, corridor 59.2 ps, write-out 57.0 ps on sign-off's extraction; on the flow's own, write-out reads 40.7 ps on two endpoints (79.7 and 51.0 ps for the others) | `make kit-margin` on T17 with the extraction of S-T6 (S-T7 judged the same layout) |
-| Late kit update by ECO | no banned cell, all targets on the new capacitance | no banned cell at either level; the bank needs no change (+65.3 ps); the top's ECO adds 57 cells and resizes 161 in three rounds (frozen comparison), from -1.9 ps to +11.6 ps setup at SS and +8.1 ps hold at FF, every mode and corner met; both ECO netlists equal to the RTL; the bank ECO's checks pass but for the frozen check (P-BE1 on B8: +76.2 ps, +13.2 ps, 0.64% drop); the top ECO's sign-off has not run | `make kit-eco-ci kit-eco-kept` on B8 and T17 (run K5), partial run P-BE1 |
+| Late kit update by ECO | no banned cell, all targets on the new capacitance | no banned cell at either level; the bank needs no change (+65.3 ps); the top's ECO of T20 adds 219 cells and resizes 410 in three rounds, from -1.9 ps to +10.0 ps setup at SS and +8.1 ps hold at FF in the flow, every mode and corner met; sign-off reads +12.3 ps and +7.9 ps (P-TE7), with frozen, equivalence, electrical, parasitics, routing, drop (1.60%) and power passed (P-TE7, P-TE7b); the bank ECO's checks pass but for the frozen check (P-BE1 on B8); no whole run of the top's ECO | `make kit-eco-ci kit-eco-kept` on B8 and T20 (run K7), partial runs P-BE1, P-TE7, P-TE7b |
 | CI time from a clean clone | under 60 minutes | 36 min 3 s on commit 31961b4, beside a whole sign-off run of the top at 8 threads (29 min 46 s on 973f106, alone); it rebuilt T20 and K7 exactly | `.ci/run` on a clean clone |
 
-Open, each with its figure in `signoff/pending` or above: the restart run's `FRAGMENTS` miss, whose mend waits for a top layout that closes with its kit-update ECO (route run T19 and ECO run K6 in runs/closure.rst); the top is not signed off (S-T7 passed every item, but its verdict
-is FAIL on the stale row, and a whole run without the row has not been made); the ECO's sign-off, whose bank run the
-frozen check cannot judge (a `tool:` row) and whose top run was not made; decap cells in the fill (trial D1 passed,
-not adopted, because it changes the bank's timing views and so the top's layout); one `make signoff` from a clean
-checkout, and release 1.0, have not been made.
+Open, each with its figure in `signoff/pending` or above: the top is not signed off (S-T7 on T17 passed every item but failed on a stale row; S-T8 on T20 stopped out of memory with every finished check passed, and the partial run P-T20 covers part of the rest; DRC and the constraint checks have not run on T20); the ECO's sign-off, whose bank run the frozen check cannot judge (a `tool:` row) and whose top run has only the partial runs P-TE7 and P-TE7b on K7 (every check that ran passed); decap cells in the fill (trial D1 passed, not adopted, because it changes the bank's timing views and so the top's layout); one `make signoff` from a clean checkout, and release 1.0, have not been made.
 
 `LANES_PER_BANK` stays at 4: no level comes near 110,000 synthesized cells, and at 4 the design holds its 92
 register-file macros.
